@@ -22,12 +22,15 @@ foreach name $macro_names {
   setattr -set keep 1 t:$name
 }
 
-# Keep the units apart until mapping, so that instance names carry the hierarchy
-synth -run :fine
+# Keep the units apart until mapping, so that instance names carry the hierarchy. No flop is merged into a table's
+# read port (-nordff): memory_dff took the query port's size register into the decode tables and memory_map rebuilt
+# it after them as start_node, and did the same to the commit queue's first-row entries, so that 35 registers of the
+# RTL had no partner in the netlist (sign-off rtl check, r11).
+synth -run :fine -nordff
 setattr -mod -set gate_cost_equivalent 1 =A:liberty_cell
 keep_hierarchy -min_cost 500
-synth -flatten -run coarse:fine -noabc -extra-map $adder_map
-synth -top $design -run fine: -noabc -extra-map $adder_map
+synth -flatten -run coarse:fine -noabc -nordff -extra-map $adder_map
+synth -top $design -run fine: -noabc -nordff -extra-map $adder_map
 chformal -remove
 delete t:\$print
 
