@@ -65,6 +65,134 @@ puts "Clock pins taken off the tree: [llength $macro_clocks] SRAMs"
 # Build the trees for clk and cfg_clk
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
 
+# Move each flop that the tree builder hung far from its leaf buffer onto the nearest leaf net of the same tree at the
+# same depth. Clustering left a few flops up to 170 um from their drivers (r11: u_core_reset.pin_stage 72 ps after the
+# other port registers, u_cdf_update.adapt_hold[7] with a clock slew of 64.5 ps at TT).
+proc is_flop {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc is_tree_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# Return the root of a clock net (the port or the clock gate output above the tree's buffers) and the buffer count
+proc tree_root {net} {
+  set depth 0
+  while {1} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [list [[lindex $bterms 0] getName] $depth]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list "" $depth]
+    }
+    set inst [$driver getInst]
+    if {![is_tree_buffer $inst]} {
+      return [list "[$inst getName]/[[$driver getMTerm] getName]" $depth]
+    }
+    incr depth
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc driver_distance {iterm net} {
+  lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
+  lassign [[$iterm getInst] getLocation] x1 y1
+  return [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+}
+
+proc rehang_far_flops {max_distance} {
+  set block [ord::get_db_block]
+  # Leaf nets: driven by a tree buffer, with flops and no clock gates among their loads
+  set leaves {}
+  set flop_pins {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+      continue
+    }
+    set flops {}
+    set other 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops $iterm
+      } else {
+        incr other
+      }
+    }
+    if {[llength $flops] == 0} {
+      continue
+    }
+    set key [tree_root $net]
+    if {$other == 0} {
+      dict lappend leaves $key $net
+    }
+    foreach iterm $flops {
+      lappend flop_pins [list $iterm $net $key]
+    }
+  }
+  set moved 0
+  set far 0
+  set emptied {}
+  foreach entry $flop_pins {
+    lassign $entry iterm net key
+    set distance [driver_distance $iterm $net]
+    if {$distance <= $max_distance} {
+      continue
+    }
+    incr far
+    set best ""
+    set best_distance $distance
+    foreach candidate [expr {[dict exists $leaves $key] ? [dict get $leaves $key] : {}}] {
+      if {$candidate eq $net} {
+        continue
+      }
+      set candidate_distance [driver_distance $iterm $candidate]
+      if {$candidate_distance < $best_distance} {
+        set best $candidate
+        set best_distance $candidate_distance
+      }
+    }
+    if {$best eq "" || $best_distance > $max_distance} {
+      puts [format "Warning: %s stays %.1f um from its clock driver: no leaf of %s at depth %d is nearer than %.1f um" \
+        [[$iterm getInst] getName] $distance [lindex $key 0] [lindex $key 1] $best_distance]
+      continue
+    }
+    puts [format "Clock pin of %s moved from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] [$net getName] \
+      $distance [$best getName] $best_distance]
+    $iterm disconnect
+    $iterm connect $best
+    lappend emptied $net
+    incr moved
+  }
+  # Remove the tree buffers that the moves left without loads, up the tree
+  set removed 0
+  while {[llength $emptied] > 0} {
+    set net [lindex $emptied 0]
+    set emptied [lrange $emptied 1 end]
+    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    if {![is_tree_buffer $inst]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    puts "Tree buffer [$inst getName] has no loads left and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    lappend emptied $input
+    incr removed
+  }
+  puts "Flops over $max_distance um from their clock driver: $far, moved: $moved, tree buffers removed: $removed"
+}
+rehang_far_flops $clock_sink_max_distance
+
 # Return the clock port behind a net of the tree, through the port buffer and the tree's buffers, or "" where a
 # clock gate lies between
 proc tree_port {net} {

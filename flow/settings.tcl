@@ -114,6 +114,8 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_buffers_max 24
+# Farthest a flop may hang from its leaf buffer before it is moved to a nearer leaf of its tree
+set clock_sink_max_distance 40
 set macro_clock_advance 80
 set macro_clock_repeater BUFx12_ASAP7_75t_L
 set macro_clock_repeater_distance 60
