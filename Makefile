@@ -20,54 +20,54 @@ place-global: $(BUILD_DIR)/4_place_global.odb
 resize: $(BUILD_DIR)/5_resize.odb
 place: $(PLACED)
 
-$(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/settings.tcl design.json
+$(BUILD_DIR)/1_synth.v: $(call src,$(RTL_FILES) flow/synth.tcl flow/settings.tcl design.json)
 	@mkdir -p $(LOGS)
 	RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log | grep -E "^(ERROR|Warning: Replacing|Chip area)" || true
 	@test -s $@
 	@tail -n 4 $(BUILD_DIR)/synth_stat.txt
 
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(call src,flow/floorplan.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 
-$(BUILD_DIR)/3_power.odb: $(BUILD_DIR)/2_floorplan.odb flow/power.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/3_power.odb: $(BUILD_DIR)/2_floorplan.odb $(call src,flow/power.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/power.tcl 2>&1 | tee $(LOGS)/3_power.log
 
-$(BUILD_DIR)/4_place_global.odb: $(BUILD_DIR)/3_power.odb flow/place_global.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/4_place_global.odb: $(BUILD_DIR)/3_power.odb $(call src,flow/place_global.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/place_global.tcl 2>&1 | tee $(LOGS)/4_place_global.log
 
-$(BUILD_DIR)/5_resize.odb: $(BUILD_DIR)/4_place_global.odb flow/resize.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/5_resize.odb: $(BUILD_DIR)/4_place_global.odb $(call src,flow/resize.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/resize.tcl 2>&1 | tee $(LOGS)/5_resize.log
 
-$(PLACED): $(BUILD_DIR)/5_resize.odb flow/place_detail.tcl $(FLOW_COMMON)
+$(PLACED): $(BUILD_DIR)/5_resize.odb $(call src,flow/place_detail.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/place_detail.tcl 2>&1 | tee $(LOGS)/6_place_detail.log
 
 # Timing at SS and FF after placement
-timing: $(PLACED) flow/report.tcl
+timing: $(PLACED) $(call src,flow/report.tcl)
 	$(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/report.log
 
 # Global-route congestion of the placed design
-congestion: $(PLACED) flow/congestion.tcl
+congestion: $(PLACED) $(call src,flow/congestion.tcl)
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log
 
 # Checks for CI: the flow through global placement, its constraints, macros and supplies, then the layout targets
-ci-flow: $(BUILD_DIR)/4_place_global.odb scripts/check_flow.tcl scripts/check_layout.tcl
+ci-flow: $(BUILD_DIR)/4_place_global.odb $(call src,scripts/check_flow.tcl scripts/check_layout.tcl)
 	STAGE=4_place_global MODE=func $(OPENROAD) scripts/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow_func.log
 	STAGE=4_place_global MODE=scan_shift $(OPENROAD) scripts/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow_scan_shift.log
 	STAGE=4_place_global $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(LOGS)/check_layout_global.log
 
-check-layout: $(PLACED) scripts/check_layout.tcl
+check-layout: $(PLACED) $(call src,scripts/check_layout.tcl)
 	STAGE=6_place_detail $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(LOGS)/check_layout.log
 
 early: $(BUILD_DIR)/4_place_global.odb
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/4_place_global.odb --out $(CI_DIR)/early
 
 # Picture of the placed design
-picture: $(PLACED) scripts/picture.tcl scripts/picture.py
+picture: $(PLACED) $(call src,scripts/picture.tcl scripts/picture.py)
 	STAGE=6_place_detail $(OPENROAD) scripts/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	$${PYTHON_EXE:-python3} scripts/picture.py $(BUILD_DIR)/6_place_detail.boxes.tsv runs/placement.png
 
 # Picture of the routed design, from the GDS
-layout-picture: $(BUILD_DIR)/final.gds scripts/layout_picture.py
+layout-picture: $(BUILD_DIR)/final.gds $(call src,scripts/layout_picture.py)
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD_DIR)/final.gds runs/layout.png
 
 # Continuous integration: the bench, mutants and coverage beside the flow through global placement
@@ -88,3 +88,11 @@ clean-flow:
 include mk/checks.mk
 include mk/signoff.mk
 include mk/backend.mk
+
+# The stamp of a source file (flow/settings.mk)
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $* | cmp -s - $@ || md5sum $* > $@
+
+.PHONY: FORCE
+FORCE:

@@ -19,24 +19,24 @@ eco: $(ECO_DB)
 final: $(FINAL)
 gds: $(GDS)
 
-$(CTS_DB): $(PLACED) flow/cts.tcl flow/stage_report.tcl $(FLOW_COMMON)
+$(CTS_DB): $(PLACED) $(call src,flow/cts.tcl flow/stage_report.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/7_cts.log
 
-$(GLOBAL_ROUTED): $(CTS_DB) flow/route_global.tcl flow/stage_report.tcl $(FLOW_COMMON)
+$(GLOBAL_ROUTED): $(CTS_DB) $(call src,flow/route_global.tcl flow/stage_report.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(LOGS)/8_route_global.log
 
-$(ROUTED): $(GLOBAL_ROUTED) flow/route_detail.tcl $(FLOW_COMMON)
+$(ROUTED): $(GLOBAL_ROUTED) $(call src,flow/route_detail.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(LOGS)/9_route_detail.log
 
 # Extract the routed database in a session of its own, then repair it in the next
-$(ECO_DB): $(ROUTED) flow/extract.tcl flow/eco.tcl flow/stage_report.tcl $(FLOW_COMMON)
+$(ECO_DB): $(ROUTED) $(call src,flow/extract.tcl flow/eco.tcl flow/stage_report.tcl) $(FLOW_COMMON)
 	STAGE=9_route_detail $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/10_eco_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/10_eco.log
 
-$(FINAL) $(FINAL_VIEWS) &: $(ECO_DB) flow/final.tcl flow/stage_report.tcl $(FLOW_COMMON)
+$(FINAL) $(FINAL_VIEWS) &: $(ECO_DB) $(call src,flow/final.tcl flow/stage_report.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
-$(GDS): $(BUILD_DIR)/final.def flow/gds.py flow/settings.tcl
+$(GDS): $(BUILD_DIR)/final.def $(call src,flow/gds.py flow/settings.tcl)
 	$(PYTHON) flow/gds.py $(BUILD_DIR)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
 
 # Hand-off views: GDS, abstract, Liberty at SS and FF (one session each), netlist, parasitics and constraints
@@ -59,10 +59,10 @@ $(VIEWS_DIR)/$(DESIGN).sdc: $(BUILD_DIR)/final.sdc
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(FINAL) flow/abstract.tcl flow/settings.tcl
+$(VIEWS_DIR)/$(DESIGN).lef: $(FINAL) $(call src,flow/abstract.tcl flow/settings.tcl)
 	@mkdir -p $(VIEWS_DIR)
 	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL) $(BUILD_DIR)/final.spef flow/timing_model.tcl flow/settings.tcl constraints/func.sdc
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL) $(BUILD_DIR)/final.spef $(call src,flow/timing_model.tcl flow/settings.tcl constraints/func.sdc)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
