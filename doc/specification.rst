@@ -330,6 +330,12 @@ buffers and the copy data registers) and 22 in the accumulator. The query unit a
 The SRAM clock pins are leaves of the register tree, beside the logic that they serve, and there is no separate macro
 tree.
 
+The tree builder's clustering can hang a flop on a leaf buffer far from it: in the run record *Sign-off of the frozen
+RTL* one reset flop sat 82 um from its driver, 72 ps after the other port registers, and another flop's clock slew
+reached 64.5 ps. After the tree is built, the flow therefore moves every flop more than 40 um from its leaf buffer
+onto the nearest leaf of the same tree at the same depth (same clock gate or port, same number of buffers above), and
+removes any tree buffer that is left without loads.
+
 The accumulator's first gate clocks its control and pipeline registers. The other 21 clock the result entries: for
 each of the three entries, one gate for the costs of each read step, one for the partition fields that the gather
 writes and one for the CFL field. With four pipes there are 19. The plan had one gate for the accumulator. Every
@@ -460,6 +466,11 @@ query macros' address pins in the same cycle. In the placed database of the run 
 database* (commit be98ce9, placement parasitics and ideal clocks), the commit decode into the context flops was the
 worst setup path at SS, with 5.3 ps of slack, and the adaptation loop had 91.3 ps. Long paths are fixed in the RTL
 before the floorplan is tuned.
+
+Synthesis names each flop after its register bit and merges no flop into a decode table's read port, so that the
+netlist can be matched to the RTL register by register; registers that are always equal may still be merged into one
+flop. Bits that are the same for every value a register can take, such as the top bit of the chroma row address, are
+constants in the RTL rather than registers.
 
 The nine macros are kit SRAMs and the block contains no hardened partition, so it has one level, and its flat timing
 is its sign-off timing.
