@@ -330,11 +330,11 @@ buffers and the copy data registers) and 22 in the accumulator. The query unit a
 The SRAM clock pins are leaves of the register tree, beside the logic that they serve, and there is no separate macro
 tree.
 
-The tree builder's clustering can hang a flop on a leaf buffer far from it: in the run record *Sign-off of the frozen
-RTL* one reset flop sat 82 um from its driver, 72 ps after the other port registers, and another flop's clock slew
-reached 64.5 ps. After the tree is built, the flow therefore moves every flop more than 40 um from its leaf buffer
-onto the nearest leaf of the same tree at the same depth (same clock gate or port, same number of buffers above), and
-removes any tree buffer that is left without loads.
+The tree builder's clustering can hang a flop on a leaf buffer far from it: in the run record *Frozen RTL to GDS
+and the first whole sign-off* one reset flop sat 82 um from its driver, 72 ps after the other port registers, and
+another flop's clock slew reached 64.5 ps. After the tree is built, the flow therefore moves every flop more than
+40 um from its leaf buffer onto the nearest leaf of the same tree at the same depth (same clock gate or port, same
+number of buffers above), and removes any tree buffer that is left without loads.
 
 The accumulator's first gate clocks its control and pipeline registers. The other 21 clock the result entries: for
 each of the three entries, one gate for the costs of each read step, one for the partition fields that the gather
