@@ -130,3 +130,13 @@ A routed run gives the final stage's timing instead, with extracted parasitics a
      - 6 router, 49 deck
      - 7,766
      - 60,270 (45,630 logic)
+   * - r12-rtl-trace-and-clock-sinks
+     - ec616cc (r12), c981161 (r13)
+     - global routing; stopped in detailed routing
+     - +2.6 (global route)
+     - 0
+     - +9.5 (global route)
+     - 0
+     - not run
+     - 7,810
+     - 60,528 (45,626 logic)
