@@ -14,12 +14,12 @@ read_constraints
 set test_inputs [get_ports {scan_en test_mode}]
 
 # The setup slack that an advanced flop's input must keep after the advance, the hold slack below zero that the
-# advance may leave on the paths from it for hold repair, the clock lateness against the port registers' mean beyond
-# which a port register is advanced (the limit is 50 ps), and the share of the slew limit (percent) that repair keeps
-# free for the difference between its estimates and the extracted wires
+# advance may leave on the paths from it for hold repair, the farthest that the flop may lie from the upper net's
+# driver, and the share of the slew limit (percent) that repair keeps free for the difference between its estimates
+# and the extracted wires
 set clock_advance_setup_spare 10
 set clock_advance_hold_debt 40
-set port_skew_target 40
+set clock_advance_max_distance 40
 set eco_slew_margin 10
 
 # Report the misses before repair
@@ -51,12 +51,14 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 global_route -start_incremental
 
-# Advance the clock of a flop that launches setup misses, or of a port register clocked too long after the others:
-# hang its clock pin on the net above its leaf buffer, which takes that buffer's delay off its clock. Its input must
-# keep the setup margin after the advance, and the hold paths from it may lose at most the hold debt below zero, which
-# the hold repair below pays back with delay on those paths (scan inputs aside, which hold repair serves freely). In r14 all 30 setup misses (-26.6 ps) came from
-# u_cdf_update.take_hi, clocked 70 ps after the entry flops that it feeds, and six port registers of the update unit
-# were clocked 72 to 76 ps after the port registers' mean, against a port skew limit of 50 ps.
+# Advance the clock of a flop that launches setup misses: hang its clock pin on the net above its leaf buffer, which
+# takes that buffer's delay off its clock. Its input must keep the setup margin after the advance, the hold paths from
+# it may lose at most the hold debt below zero, which the hold repair below pays back with delay on those paths (scan
+# inputs aside, which hold repair serves freely), and it must lie near the upper net's driver, since the upper nets
+# are long and a far pin on them gets a slow clock edge. In r14 all 30 setup misses (-26.6 ps) came from
+# u_cdf_update.take_hi, clocked 70 ps after the entry flops that it feeds. Advancing the port registers that came
+# more than 40 ps after the port registers' mean in the same way (r15) left their clock pins at 63 to 88 ps of slew at
+# SS, so port registers are not advanced.
 proc min_slack {paths} {
   set worst 1e9
   foreach path $paths {
@@ -65,10 +67,9 @@ proc min_slack {paths} {
   return $worst
 }
 
-proc advance_clocks {setup_spare hold_debt} {
+proc advance_clocks {setup_spare hold_debt max_distance} {
   set block [ord::get_db_block]
-  set set_case [list set_case_analysis 0 $::test_inputs]
-  {*}$set_case
+  set_case_analysis 0 $::test_inputs
   set starts {}
   foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
     set pin [get_property $path startpoint]
@@ -77,50 +78,7 @@ proc advance_clocks {setup_spare hold_debt} {
     }
     dict set starts [get_full_name [get_cells -of_objects $pin]] 1
   }
-
-  # Port registers of clk whose clock comes more than the target after the port registers' mean. The port registers
-  # are the first registers behind each input and the last before each output, the test inputs aside.
-  set registers {}
-  foreach port [get_ports -filter "direction==input"] {
-    if {[get_full_name $port] in {clk cfg_clk scan_en test_mode}} {
-      continue
-    }
-    foreach pin [get_fanout -from $port -endpoints_only -flat] {
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell ne "" && [regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
-        dict set registers [get_full_name $cell] 1
-      }
-    }
-  }
-  foreach port [get_ports -filter "direction==output"] {
-    foreach pin [get_fanin -to $port -startpoints_only -flat] {
-      if {[get_property $pin is_port]} {
-        continue
-      }
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell ne "" && [regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
-        dict set registers [get_full_name $cell] 1
-      }
-    }
-  }
   unset_case_analysis $::test_inputs
-  set latencies {}
-  foreach name [dict keys $registers] {
-    set pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock==1"]
-    if {[get_property [lindex [get_property $pin clocks] 0] full_name] eq "clk"} {
-      dict set latencies $name [mean_latency clk $pin ss]
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
-  set late 0
-  dict for {name latency} $latencies {
-    if {$latency > $mean + $::port_skew_target} {
-      dict set starts $name 1
-      incr late
-    }
-  }
-  puts [format "Port registers of clk: %d, mean clock %.1f ps at SS, %d over %.1f ps after it" [dict size $latencies] \
-    $mean $late $::port_skew_target]
 
   set advanced 0
   foreach name [dict keys $starts] {
@@ -144,6 +102,9 @@ proc advance_clocks {setup_spare hold_debt} {
       continue
     }
     set upper_net [[$leaf findITerm A] getNet]
+    lassign [$inst getLocation] x0 y0
+    lassign [[[$upper_net getFirstOutput] getInst] getLocation] x1 y1
+    set distance [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
     set sta_pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock==1"]
     set clock [get_property [lindex [get_property $sta_pin clocks] 0] full_name]
     set advance [expr {[mean_latency $clock $sta_pin ss] - [mean_latency $clock [get_pins [$leaf getName]/A] ss]}]
@@ -151,7 +112,6 @@ proc advance_clocks {setup_spare hold_debt} {
     set input_slack [min_slack [find_timing_paths -path_delay max -to [get_pins -of_objects [get_cells $name] \
       -filter "direction==input && is_clock==0"] -group_path_count 100 -endpoint_path_count 1]]
     unset_case_analysis $::test_inputs
-    # Hold paths into scan inputs are left to hold repair, whose buffers there cost no functional path any time
     set outputs [get_pins -of_objects [get_cells $name] -filter "direction==output"]
     set hold_paths {}
     foreach path [find_timing_paths -path_delay min -from $outputs -group_path_count 1000 -endpoint_path_count 1] {
@@ -160,24 +120,61 @@ proc advance_clocks {setup_spare hold_debt} {
       }
     }
     set hold_slack [min_slack $hold_paths]
-    if {$input_slack < $advance + $setup_spare || $hold_slack < $advance - $hold_debt} {
-      puts [format "Clock of %s stays: %.1f ps of advance, %.1f ps of input setup slack, %.1f ps of hold slack" \
-        $name $advance $input_slack $hold_slack]
+    if {$input_slack < $advance + $setup_spare || $hold_slack < $advance - $hold_debt || $distance > $max_distance} {
+      puts [format "Clock of %s stays: %.1f ps of advance, %.1f ps of input setup slack, %.1f ps of hold slack, %.1f um from %s" \
+        $name $advance $input_slack $hold_slack $distance [$upper_net getName]]
       continue
     }
     $clock_pin disconnect
     $clock_pin connect $upper_net
     incr advanced
-    puts [format "Clock of %s moved from %s to %s: about %.1f ps earlier, with %.1f ps of input setup slack and %.1f ps of hold slack before" \
-      $name [$leaf_net getName] [$upper_net getName] $advance $input_slack $hold_slack]
+    puts [format "Clock of %s moved from %s to %s, %.1f um from its driver: about %.1f ps earlier, with %.1f ps of input setup slack and %.1f ps of hold slack before" \
+      $name [$leaf_net getName] [$upper_net getName] $distance $advance $input_slack $hold_slack]
   }
-  puts "Flops advanced: $advanced of [dict size $starts]"
+  puts "Launching flops advanced: $advanced of [dict size $starts]"
 }
-advance_clocks $clock_advance_setup_spare $clock_advance_hold_debt
+advance_clocks $clock_advance_setup_spare $clock_advance_hold_debt $clock_advance_max_distance
+
+# Upsize the buffers that drive pins within the repair's slew margin of the limit. Repair left two pins at 327 and 329
+# ps against 320 ps at SS in r14 and r15, both on one net behind a BUFx2.
+proc upsize_slow_buffers {limit} {
+  set sizes {BUFx2_ASAP7_75t BUFx3_ASAP7_75t BUFx4f_ASAP7_75t BUFx6f_ASAP7_75t BUFx8_ASAP7_75t BUFx12f_ASAP7_75t}
+  set upsized 0
+  foreach cell [get_cells -quiet *] {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUFx[0-9a-z]+_ASAP7_75t)_([A-Z]+)$} $master -> base flavour]} {
+      continue
+    }
+    set index [lsearch -exact $sizes $base]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+      continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    set net [get_nets -quiet -of_objects $output]
+    if {$net eq ""} {
+      continue
+    }
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $limit} {
+      set new_master "[lindex $sizes [expr {min($index + 2, [llength $sizes] - 1)}]]_$flavour"
+      puts [format "Buffer %s (%s) drives a pin at %.1f ps: now %s" [get_full_name $cell] $master $worst $new_master]
+      replace_cell [get_full_name $cell] $new_master
+      incr upsized
+    }
+  }
+  puts "Buffers upsized for slew: $upsized"
+}
 
 # Repair slew, capacitance and fanout on the extracted wires, to a margin below the limits: two pins that repair left
 # just under 320 ps read 327 and 329 ps once rerouted and extracted (r14)
 repair_design -slew_margin $eco_slew_margin -max_utilization [expr {100 * $place_max_utilization}]
+upsize_slow_buffers [expr {320.0 * (100 - $eco_slew_margin) / 100}]
 
 # Repair setup to 10 ps above zero. Repair times the nets that it changes on global-route estimates, and a path that
 # it left at +3.3 ps read -1.0 ps once rerouted and extracted (r09-eco).

@@ -2,7 +2,7 @@
 
 source flow/open.tcl
 source flow/stage_report.tcl
-open_stage 10_eco
+open_stage 11_eco_hold
 set block [ord::get_db_block]
 
 # Fill the gaps in the rows with filler cells. Decap cells are left out, because their M1 obstructions break spacing

@@ -4,18 +4,20 @@ CTS_DB := $(BUILD_DIR)/7_cts.odb
 GLOBAL_ROUTED := $(BUILD_DIR)/8_route_global.odb
 ROUTED := $(BUILD_DIR)/9_route_detail.odb
 ECO_DB := $(BUILD_DIR)/10_eco.odb
+ECO_HOLD_DB := $(BUILD_DIR)/11_eco_hold.odb
 FINAL := $(BUILD_DIR)/final.odb
 FINAL_VIEWS := $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.sdc
 GDS := $(BUILD_DIR)/final.gds
 VIEWS_DIR := $(BUILD_DIR)/views
 PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: cts route-global route-detail eco final gds views
+.PHONY: cts route-global route-detail eco eco-hold final gds views
 
 cts: $(CTS_DB)
 route-global: $(GLOBAL_ROUTED)
 route-detail: $(ROUTED)
 eco: $(ECO_DB)
+eco-hold: $(ECO_HOLD_DB)
 final: $(FINAL)
 gds: $(GDS)
 
@@ -33,7 +35,11 @@ $(ECO_DB): $(ROUTED) $(call src,flow/extract.tcl flow/eco.tcl flow/stage_report.
 	STAGE=9_route_detail $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/10_eco_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/10_eco.log
 
-$(FINAL) $(FINAL_VIEWS) &: $(ECO_DB) $(call src,flow/final.tcl flow/stage_report.tcl) $(FLOW_COMMON)
+# A second round of hold repair on the first round's extracted wires
+$(ECO_HOLD_DB): $(ECO_DB) $(call src,flow/eco_hold.tcl flow/stage_report.tcl) $(FLOW_COMMON)
+	$(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/11_eco_hold.log
+
+$(FINAL) $(FINAL_VIEWS) &: $(ECO_HOLD_DB) $(call src,flow/final.tcl flow/stage_report.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 $(GDS): $(BUILD_DIR)/final.def $(call src,flow/gds.py flow/settings.tcl)
