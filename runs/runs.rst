@@ -140,3 +140,23 @@ A routed run gives the final stage's timing instead, with extracted parasitics a
      - not run
      - 7,810
      - 60,528 (45,626 logic)
+   * - r14-clean-signoff
+     - 2183a07
+     - whole sign-off of the GDS, from a clean checkout
+     - -26.6
+     - -363.6
+     - +5.7
+     - 0
+     - 0 router, 0 judged deck markers
+     - 7,873
+     - 61,861 (45,950 logic)
+   * - r15-eco-clock-advance
+     - 9f2b025 (ECO on the r14 routed database)
+     - whole sign-off of the GDS
+     - +9.4
+     - 0
+     - -3.9
+     - 0
+     - 0 router, 0 judged deck markers
+     - 7,876
+     - 61,901 (45,950 logic)
