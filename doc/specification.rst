@@ -472,6 +472,14 @@ netlist can be matched to the RTL register by register; registers that are alway
 flop. Bits that are the same for every value a register can take, such as the top bit of the chroma row address, are
 constants in the RTL rather than registers.
 
+Timing is closed on the routed database by two ECO stages on extracted wires. The first advances the clock of any
+flop that launches setup misses, where its input and its hold paths have time to spare and it lies within 40 um of
+the net above its leaf buffer, by hanging its clock pin on that net; it then repairs slew to 90% of the limit,
+upsizes any buffer still driving a pin above that, and repairs setup (10 ps margin) and hold (10 ps). The second
+repairs hold again to a 5 ps margin on the first round's extracted wires. Both legalize only new and resized cells and
+reroute only the nets whose pins changed. Port registers are not advanced: hung on the long upper nets of a tree,
+their clock pins exceeded the clock slew limit (run record *ECO with clock advance on the r14 routed database*).
+
 The nine macros are kit SRAMs and the block contains no hardened partition, so it has one level, and its flat timing
 is its sign-off timing.
 
