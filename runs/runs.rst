@@ -160,3 +160,13 @@ A routed run gives the final stage's timing instead, with extracted parasitics a
      - 0 router, 0 judged deck markers
      - 7,876
      - 61,901 (45,950 logic)
+   * - r16-eco-two-rounds
+     - e764d30 (ECO on the r14 routed database)
+     - whole sign-off of the GDS
+     - +10.0
+     - 0
+     - +5.4
+     - 0
+     - 0 router, 0 judged deck markers
+     - 7,874
+     - 61,870 (45,950 logic)
