@@ -620,7 +620,8 @@ side the die is 152.334 by 241.920 um. Two columns of four CDF macros, one row s
 leaves 43.92 um above them for the north band of at least 40 um.
 
 The flow settings now fix the outline at these values, so a later change of the cell area moves the utilization and
-not the outline.
+not the outline. Since commit ec616cc synthesis merges no flop into a decode table, which gives 7,176 flops, and the
+routed design of the run record *Two ECO rounds on the r14 routed database* fills the core to 58.8%.
 
 Cycle budget
 ~~~~~~~~~~~~
