@@ -42,7 +42,11 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  set entry [list $inst $x $y [$inst getName]]
+  # A flop is gated when a clock gate, not the port, drives its clock pin
+  set clock_net [[$inst findITerm CLK] getNet]
+  set gated [expr {[llength [$clock_net getBTerms]] == 0}]
+  set branch [expr {$gated ? [[[$clock_net getFirstOutput] getInst] getName] : ""}]
+  set entry [list $inst $x $y [$inst getName] $gated $branch]
   switch [clock_port [$inst findITerm CLK]] {
     clk {lappend core_flops $entry}
     cfg_clk {lappend config_flops $entry}
@@ -60,6 +64,21 @@ proc column_order {flops} {
   return [concat $up $down]
 }
 
+# Order a column's flops clock branch by clock branch, the ungated ones first. A shift path between two branches
+# needs hold repair wherever their clocks differ, and in r17 such links took 4,390 hold buffers against 135 on the
+# links within a branch. Each branch starts and ends in the south, so the links between branches stay short.
+proc branch_order {flops} {
+  set branches {}
+  foreach entry $flops {
+    dict lappend branches [lindex $entry 5] $entry
+  }
+  set order {}
+  foreach branch [lsort [dict keys $branches]] {
+    lappend order {*}[column_order [dict get $branches $branch]]
+  }
+  return $order
+}
+
 # Cut the clk flops into vertical columns of equal count, one chain each, west to east
 set core_chains [expr {$scan_chains - 1}]
 set core_flops [lsort -integer -index 1 $core_flops]
@@ -68,28 +87,69 @@ set count [llength $core_flops]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend chains [column_order [lrange $core_flops $first $last]]
+  lappend chains [branch_order [lrange $core_flops $first $last]]
 }
-lappend chains [column_order $config_flops]
+lappend chains [branch_order $config_flops]
 
-# Keep a reset pipeline's first register off both ends of a chain
-proc keep_off_ends {order} {
+# Start and end each chain on an ungated flop of its clock's trunk, and never on a reset pipeline's first register.
+# A chain's last flop drives scan_out and its first takes scan_in, so both are port registers in the functional mode
+# and must keep the trunk's clock latency. A gated branch can reach its flops tens of ps later (r16: the update
+# unit's branch 67 ps after the trunk at SS, which put six chain ends over the port skew limit). Ungated flops are
+# scarce in some columns, so each end takes the nearest unused one from any chain of the same clock.
+proc trunk_end {entry} {
   global reset_pin_stage
-  set length [llength $order]
-  foreach end [list 0 [expr {$length - 1}]] {
-    if {![string match $reset_pin_stage [lindex $order $end 3]]} {
-      continue
-    }
-    for {set index 1} {$index < $length - 1} {incr index} {
-      if {![string match $reset_pin_stage [lindex $order $index 3]]} {
-        set other [lindex $order $index]
-        lset order $index [lindex $order $end]
-        lset order $end $other
-        break
+  return [expr {![lindex $entry 4] && ![string match $reset_pin_stage [lindex $entry 3]]}]
+}
+
+proc trunk_chain_ends {chains first last} {
+  set used {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    foreach end {first last} {
+      set order [lindex $chains $chain]
+      set position [expr {$end eq "first" ? 0 : [llength $order] - 1}]
+      set entry [lindex $order $position]
+      if {[trunk_end $entry]} {
+        dict set used [lindex $entry 3] 1
+        continue
       }
+
+      # Find the nearest unused trunk flop of these chains
+      set best ""
+      set best_distance 0
+      for {set other $first} {$other <= $last} {incr other} {
+        foreach candidate [lindex $chains $other] {
+          if {![trunk_end $candidate] || [dict exists $used [lindex $candidate 3]]} {
+            continue
+          }
+          set distance [expr {abs([lindex $candidate 1] - [lindex $entry 1]) + abs([lindex $candidate 2] - [lindex $entry 2])}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+            set best_chain $other
+          }
+        }
+      }
+      if {$best eq ""} {
+        error "scan chain $chain has no ungated flop left for its $end end"
+      }
+
+      # Move it from its chain to this end
+      set source [lindex $chains $best_chain]
+      set index [lsearch -exact -index 3 $source [lindex $best 3]]
+      lset chains $best_chain [lreplace $source $index $index]
+      set order [lindex $chains $chain]
+      if {$end eq "first"} {
+        set order [linsert $order 0 $best]
+      } else {
+        lappend order $best
+      }
+      lset chains $chain $order
+      dict set used [lindex $best 3] 1
+      puts [format "Scan chain %d: %s %s end, %.1f um from %s" $chain [lindex $best 3] $end \
+        [ord::dbu_to_microns $best_distance] [lindex $entry 3]]
     }
   }
-  return $order
+  return $chains
 }
 
 # Remove a tie cell or buffer that drives nothing any more
@@ -122,13 +182,16 @@ proc remove_dead_driver {net} {
   }
 }
 
+# Put trunk flops at the chain ends
+set chains [trunk_chain_ends $chains 0 [expr {$core_chains - 1}]]
+set chains [trunk_chain_ends $chains $core_chains $core_chains]
+
 # Stitch each chain from scan_in to scan_out through SI and QN
 set chain 0
 foreach order $chains {
   if {[llength $order] == 0} {
     error "scan chain $chain is empty"
   }
-  set order [keep_off_ends $order]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]
   if {$previous eq "NULL"} {
