@@ -2,6 +2,7 @@
 
 source flow/open.tcl
 source flow/stage_report.tcl
+source flow/clock_branches.tcl
 open_stage 6_place_detail
 read_constraints
 set block [ord::get_db_block]
@@ -479,5 +480,6 @@ estimate_parasitics -placement
 
 report_cts
 report_stage 7_cts
+report_clock_branches $build_dir/7_cts.clock_branches.rpt
 
 write_db $build_dir/7_cts.odb

@@ -2,6 +2,7 @@
 
 source flow/open.tcl
 source flow/stage_report.tcl
+source flow/clock_branches.tcl
 open_stage 11_eco_hold
 set block [ord::get_db_block]
 
@@ -43,3 +44,4 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 write_sdc -no_timestamp $build_dir/final.sdc
 report_stage final
+report_clock_branches $build_dir/final.clock_branches.rpt

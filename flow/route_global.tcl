@@ -2,6 +2,8 @@
 
 source flow/open.tcl
 source flow/stage_report.tcl
+source flow/clock_branches.tcl
+source flow/clock_balance.tcl
 open_stage 7_cts
 set ::clock_tree_built 1
 read_constraints
@@ -13,6 +15,15 @@ set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 # Route, and stop on any overflow
 global_route -congestion_report_file $build_dir/8_route_global.congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Balance the clock gates' branches to the trunk on the routed clock wires. A delay buffer gives about 28 ps at SS,
+# and a feed buffer about 30 ps plus 0.3 ps for each um to its gate.
+report_clock_branches $build_dir/8_route_global.clock_branches_tree.rpt
+set clock_pad_delay 28
+set clock_feed_delay 30
+set clock_feed_delay_per_um 0.3
+balance_clock_branches 15 5
+report_clock_branches $build_dir/8_route_global.clock_branches_balanced.rpt
 report_worst_slack -max
 report_worst_slack -min
 

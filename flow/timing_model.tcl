@@ -26,6 +26,8 @@ read_sdc constraints/func.sdc
 # Leave the divider's source latency on cfg_clk to the top, which times the divider itself
 set_clock_latency -source 0 [all_clocks]
 
+# Write the model. It keeps only the latest path from a clock pin to each output, also at FF, so hold at the top is
+# signed on the netlist and parasitics.
 file mkdir $views_dir
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
 puts "Wrote $views_dir/${design}_$corner.lib"
