@@ -67,7 +67,7 @@ picture: $(PLACED) $(call src,scripts/picture.tcl scripts/picture.py)
 	$${PYTHON_EXE:-python3} scripts/picture.py $(BUILD_DIR)/6_place_detail.boxes.tsv runs/placement.png
 
 # Picture of the routed design, from the GDS
-layout-picture: $(BUILD_DIR)/final.gds $(call src,scripts/layout_picture.py)
+layout-picture: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(call src,scripts/layout_picture.py)
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD_DIR)/final.gds runs/layout.png
 
 # Continuous integration: the bench, mutants and coverage beside the flow through global placement
