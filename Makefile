@@ -49,7 +49,7 @@ timing: $(PLACED) $(call src,flow/report.tcl)
 congestion: $(PLACED) $(call src,flow/congestion.tcl)
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log
 
-# Checks for CI: the flow through global placement, its constraints, macros and supplies, then the layout targets
+# CI checks of the flow through global placement
 ci-flow: $(BUILD_DIR)/4_place_global.odb $(call src,scripts/check_flow.tcl scripts/check_layout.tcl)
 	STAGE=4_place_global MODE=func $(OPENROAD) scripts/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow_func.log
 	STAGE=4_place_global MODE=scan_shift $(OPENROAD) scripts/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow_scan_shift.log
@@ -70,7 +70,7 @@ picture: $(PLACED) $(call src,scripts/picture.tcl scripts/picture.py)
 layout-picture: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(call src,scripts/layout_picture.py)
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD_DIR)/final.gds runs/layout.png
 
-# Continuous integration: the bench, mutants and coverage beside the flow through global placement
+# Continuous integration, with the bench, mutants and coverage beside the flow through global placement
 SIGNOFF_CORES ?= 4
 CI_DIR := build/ci
 

@@ -19,7 +19,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Hold the test controls at their functional values
 # The flow sets test_inputs_free to leave them free, so that shift paths get hold repair and the test nets get
-# buffered; sign-off always holds them.
+# buffered. Sign-off always holds them.
 if {![info exists ::test_inputs_free] || !$::test_inputs_free} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]

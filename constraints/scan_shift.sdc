@@ -17,7 +17,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold the block in shift: every flop takes its scan input, and the macros stay idle
+# Hold the block in shift, so that every flop takes its scan input and the macros stay idle
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

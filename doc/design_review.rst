@@ -1,12 +1,12 @@
 Rate estimator design review
 ============================
 
-Before design work began, the specification was checked by working concrete cases through it step by step: area and
-pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
-design's own hazards. Each row gives a failing case that was shown, its severity, the fix or the reason for none, and
-the test or run that covers it. R1 to R13 came from that check, and R14 to R17 from a later reading of the
-specification. Bench runs are named by their plusargs, sign-off checks by their names. A later change to the
-architecture is checked in the same way.
+Before design work began, the specification was checked by working concrete cases through it step by step. The
+cases covered area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's hazards. Each row gives a failing case that was shown, its severity, the fix or the
+reason for none, and the test or run that covers it. R1 to R13 came from that check, and R14 to R17 from a later
+reading of the specification. Bench runs are named by their plusargs, and sign-off checks by their names. A later
+change to the architecture is checked in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -141,13 +141,13 @@ architecture is checked in the same way.
 Design as built
 ---------------
 
-The design as built departs from the plan in several places: three cost pipes with the gather stage in pipe 0, four
-update stages, a refresh of the rows written since the last one, result entries of rounded symbol costs, the command
-opcodes on the commit link, the DMA markers, the save rate, the credit return and the clock gates of the
-accumulator. It was checked in the same way, by working concrete cases through the specification, the interface and
-the RTL at commit 02b4a05, and by the bench at that commit, which passed all 16 of its items. The cases cover queries,
-commits, superblock ends, tile starts and ends, DMA loads and saves and each reset alone. The table lists only the
-faults that were shown.
+The design as built departs from the reviewed specification in several places: three cost pipes with the gather stage
+in pipe 0, four update stages, a refresh of the rows written since the last one, result entries of rounded symbol
+costs, the command opcodes on the commit link, the DMA markers, the save rate, the credit return and the clock gates
+of the accumulator. It was checked in the same way, by working concrete cases through the specification, the interface
+and the RTL at commit 02b4a05, and by the bench at that commit, which passed all 16 of its items. The cases cover
+queries, commits, superblock ends, tile starts and ends, DMA loads and saves and each reset alone. The table lists
+only the faults that were shown.
 
 .. list-table::
    :header-rows: 1
@@ -168,18 +168,18 @@ faults that were shown.
      - Serious
      - Fixed. The copy engine signals the edge at which the tile-start copy starts, and the commit unit samples
        ADAPT_DISABLE there, as the interface states.
-     - ``+test=cfg_reset``: ADAPT_DISABLE written 1 and 0 while a tile start waits for its load, a ``cfg_rst_n``
-       in that wait, and a restart waiting behind seven-update commits, each checked through the save
+     - ``+test=cfg_reset``, with ADAPT_DISABLE written 1 and 0 while a tile start waits for its load, a
+       ``cfg_rst_n`` in that wait, and a restart waiting behind seven-update commits, each checked through the save
    * - R19
      - ``rst_n`` is sampled low at edge 0 while ``query_ready`` is high and ``query_valid`` is held. The ready
        register was loaded at edge 2, before its leaf of the reset went low, so the query transfers at edge 3. That
        is the first edge at which the query unit's registers are reset, and the query is lost. ``commit_ready``,
-       ``dma_in_ready`` and, for ``cfg_rst_n``, the AXI4-Lite readies do the same. The requirements allow no port
-       to accept a transfer while the logic behind it is in reset, and the specification says the same, but the
-       interface lets a transfer take place at edge 3.
+       ``dma_in_ready`` and, for ``cfg_rst_n``, the AXI4-Lite readies do the same. No port may accept a transfer
+       while the logic behind it is in reset, as the specification says, but the interface lets a transfer take
+       place at edge 3.
      - Minor
      - Fixed. Every ready and valid output is gated by a register of its own reset pipeline that falls with the
        leaves, so it is low from edge 2 and a transfer can take place only at edge 1 or 2, before the logic is in
        reset. The first transfer after the reset stays at edge n + 4. The interface's Resets section states it.
-     - ``+test=core_reset`` and ``+test=cfg_reset``: each reset alone with every valid held through its start,
+     - ``+test=core_reset`` and ``+test=cfg_reset``, each reset alone with every valid held through its start,
        checking that no handshake completes and every ready and valid is low at edges 3 to n + 3

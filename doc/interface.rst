@@ -7,10 +7,9 @@ decisions, and the superblock and tile commands, on the commit link. A context D
 symbol distributions (CDFs) on the DMA port, also on ``clk``. Software reaches a few control and status registers
 through an AXI4-Lite slave on the configuration clock ``cfg_clk``.
 
-This document gives everything that you can see at these ports and registers, to the level that you need to verify
-the block. Costs and CDFs are bit-exact with the AV1 reference encoder (libaom). The row map of the CDF copies is
-given in the Row map section of the *Rate estimator specification*, and the clock window, reset recovery, tile
-sequence and port budgets in the *Rate estimator integration notes*.
+Costs and CDFs are bit-exact with the AV1 reference encoder (libaom). The row map of the CDF copies is given in the
+Row map section of the *Rate estimator specification*, and the clock window, reset recovery, tile sequence and port
+budgets are given in the *Rate estimator integration notes*.
 
 Ports
 -----
@@ -690,7 +689,7 @@ edge that accepted it, with ``cost_ready`` high, and the design takes exactly 13
 tile-start copy, results queued ahead of the query, or ``cost_ready`` low.
 
 With ``cost_ready`` high the block accepts one full query every five cycles within a superblock. ``query_ready``
-works on credits: a query is accepted only while the results queued plus the queries in flight are fewer than
+works on credits, and a query is accepted only while the results queued plus the queries in flight are fewer than
 three. A result's credit returns when its last beat enters the cost port register, one edge before the beat is
 transferred.
 

@@ -3,6 +3,6 @@
 source flow/open.tcl
 open_stage final
 
-# Write the abstract with every layer that the block uses blocked over its area
+# Write the abstract
 file mkdir $views_dir
 write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef

@@ -95,11 +95,6 @@ proc remove_pad {name} {
   odb::dbNet_destroy $output
 }
 
-# Balance each clock gate's branch to the ungated trunk of clk at SS on global-route wires. A late gate is fed by its
-# own buffer from a net higher up the tree, chosen by an estimate of the feed's delay, and an early gate gets delay
-# buffers in front of its clock pin; rounds repeat with the new wires routed until every branch lies within the
-# tolerance. The placement estimate cannot serve here, because it misses the detours of the nets that cross a macro
-# column (r14: clkbuf_leaf_5_clk 54 ps estimated, 103 ps routed, which made the update unit's branch 70 ps late).
 # Estimate global-route parasitics after edits to the database. The placement estimate first clears the nets that the
 # edits marked, which would otherwise stop the next repair with EST-0104.
 proc refresh_parasitics {} {
@@ -107,6 +102,11 @@ proc refresh_parasitics {} {
   estimate_parasitics -global_routing
 }
 
+# Balance each clock gate's branch to the ungated trunk of clk at SS on global-route wires. A late gate is fed by its
+# own buffer from a net higher up the tree, chosen by an estimate of the feed's delay, and an early gate gets delay
+# buffers in front of its clock pin. Rounds repeat with the new wires routed until every branch lies within the
+# tolerance. The placement estimate cannot serve here, because it misses the detours of the nets that cross a macro
+# column (r14: clkbuf_leaf_5_clk 54 ps estimated, 103 ps routed, which made the update unit's branch 70 ps late).
 proc balance_clock_branches {tolerance rounds} {
   global clock_pad_delay clock_feed_delay clock_feed_delay_per_um clock_delay_buffer
   set block [ord::get_db_block]

@@ -1,8 +1,6 @@
-# Clock branches: the insertion delay of each clock gate's branch, the ungated trunk, the SRAM clocks and cfg_clk.
-# Needs flow/stage_report.tcl (latency_range) and a timed design with propagated clocks.
+# Clock branch report
 
-# Return the branch of a clock pin: the clock gate or clock port above it, through the tree's buffers and inverters,
-# and the count of tree cells between
+# Return the clock gate or port above a clock pin, and the number of tree cells between
 proc clock_branch {iterm} {
   set net [$iterm getNet]
   set levels 0
@@ -28,7 +26,7 @@ proc clock_branch {iterm} {
   return [list "undriven" $levels]
 }
 
-# Return a dictionary from branch name to the list of its sink pins (as STA pins) and the list of its depths
+# Map each branch to its sink pins and depths
 proc clock_branches {} {
   set block [ord::get_db_block]
   set branches {}
@@ -59,8 +57,8 @@ proc clock_branches {} {
   return $branches
 }
 
-# Write the insertion delay (least, mean, greatest) of each branch at SS and FF, its sink count and tree depth, and
-# for each gate its distance from the cell that drives its clock pin. Return the lines.
+# Write and return each branch's insertion delay at SS and FF, sinks, depth and gate distance. This needs
+# latency_range from flow/stage_report.tcl and a timed design with propagated clocks.
 proc report_clock_branches {file} {
   set lines {}
   lappend lines [format "%-40s %6s %6s %8s %8s %8s %8s %8s %8s %8s" branch sinks depth \

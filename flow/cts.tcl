@@ -66,9 +66,6 @@ puts "Clock pins taken off the tree: [llength $macro_clocks] SRAMs"
 # Build the trees for clk and cfg_clk
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
 
-# Move each flop that the tree builder hung far from its leaf buffer onto the nearest leaf net of the same tree at the
-# same depth. Clustering left a few flops up to 170 um from their drivers (r11: u_core_reset.pin_stage 72 ps after the
-# other port registers, u_cdf_update.adapt_hold[7] with a clock slew of 64.5 ps at TT).
 proc is_flop {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
@@ -104,9 +101,13 @@ proc driver_distance {iterm net} {
   return [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
 }
 
+# Move each flop that the tree builder hung far from its leaf buffer onto the nearest leaf net of the same tree at the
+# same depth. Clustering left a few flops up to 170 um from their drivers (r11: u_core_reset.pin_stage 72 ps after the
+# other port registers, u_cdf_update.adapt_hold[7] with a clock slew of 64.5 ps at TT).
 proc rehang_far_flops {max_distance} {
   set block [ord::get_db_block]
-  # Leaf nets: driven by a tree buffer, with flops and no clock gates among their loads
+
+  # Find the leaf nets, driven by a tree buffer with flops and no clock gates among their loads
   set leaves {}
   set flop_pins {}
   foreach net [$block getNets] {
@@ -137,6 +138,8 @@ proc rehang_far_flops {max_distance} {
       lappend flop_pins [list $iterm $net $key]
     }
   }
+
+  # Move the far flops
   set moved 0
   set far 0
   set emptied {}
@@ -171,6 +174,7 @@ proc rehang_far_flops {max_distance} {
     lappend emptied $net
     incr moved
   }
+
   # Remove the tree buffers that the moves left without loads, up the tree
   set removed 0
   while {[llength $emptied] > 0} {
@@ -255,6 +259,7 @@ proc upstream_nets {inst} {
   return $nets
 }
 
+# Place a clock buffer that drives a new net
 proc create_buffer {master name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -374,7 +379,7 @@ dict for {column members} $columns {
 }
 set macro_pins [concat {*}[dict values $column_pins]]
 
-# Check each column against the target before padding: one that cannot reach it must still lead its flops
+# Check each column against the target before padding. A column that cannot reach it must still lead its flops.
 estimate_parasitics -placement
 set register_mean [expr {$target + $macro_clock_advance}]
 dict for {column pins} $column_pins {
@@ -478,6 +483,7 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
+# Report and write the stage
 report_cts
 report_stage 7_cts
 report_clock_branches $build_dir/7_cts.clock_branches.rpt

@@ -13,10 +13,8 @@ set ::clock_tree_built 1
 read_constraints
 set test_inputs [get_ports {scan_en test_mode}]
 
-# The setup slack that an advanced flop's input must keep after the advance, the hold slack below zero that the
-# advance may leave on the paths from it for hold repair, the farthest that the flop may lie from the upper net's
-# driver, and the share of the slew limit (percent) that repair keeps free for the difference between its estimates
-# and the extracted wires
+# Limits of the clock advance, and the share of the slew limit (percent) that repair keeps free for the difference
+# between its estimates and the extracted wires
 set clock_advance_setup_spare 10
 set clock_advance_hold_debt 40
 set clock_advance_max_distance 40
@@ -51,14 +49,7 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 global_route -start_incremental
 
-# Advance the clock of a flop that launches setup misses: hang its clock pin on the net above its leaf buffer, which
-# takes that buffer's delay off its clock. Its input must keep the setup margin after the advance, the hold paths from
-# it may lose at most the hold debt below zero, which the hold repair below pays back with delay on those paths (scan
-# inputs aside, which hold repair serves freely), and it must lie near the upper net's driver, since the upper nets
-# are long and a far pin on them gets a slow clock edge. In r14 all 30 setup misses (-26.6 ps) came from
-# u_cdf_update.take_hi, clocked 70 ps after the entry flops that it feeds. Advancing the port registers that came
-# more than 40 ps after the port registers' mean in the same way (r15) left their clock pins at 63 to 88 ps of slew at
-# SS, so port registers are not advanced.
+# Return the least slack of some paths
 proc min_slack {paths} {
   set worst 1e9
   foreach path $paths {
@@ -67,6 +58,14 @@ proc min_slack {paths} {
   return $worst
 }
 
+# Advance the clock of a flop that launches setup misses by hanging its clock pin on the net above its leaf buffer,
+# which takes that buffer's delay off its clock. Its input must keep the setup spare after the advance. The hold paths
+# from it may lose at most the hold debt below zero, which the hold repair below pays back with delay on those paths
+# (scan inputs aside, which hold repair serves freely). It must also lie near the upper net's driver, because the
+# upper nets are long and a far pin on them gets a slow clock edge. In r14 all 30 setup misses (-26.6 ps) came from
+# u_cdf_update.take_hi, clocked 70 ps after the entry flops that it feeds. Port registers are not advanced, because
+# advancing those that came more than 40 ps after the port registers' mean (r15) left their clock pins at 63 to 88 ps
+# of slew at SS.
 proc advance_clocks {setup_spare hold_debt max_distance} {
   set block [ord::get_db_block]
   set_case_analysis 0 $::test_inputs
@@ -171,8 +170,8 @@ proc upsize_slow_buffers {limit} {
   puts "Buffers upsized for slew: $upsized"
 }
 
-# Repair slew, capacitance and fanout on the extracted wires, to a margin below the limits: two pins that repair left
-# just under 320 ps read 327 and 329 ps once rerouted and extracted (r14)
+# Repair slew, capacitance and fanout on the extracted wires to a margin below the limits, because two pins that
+# repair left just under 320 ps read 327 and 329 ps once rerouted and extracted (r14)
 repair_design -slew_margin $eco_slew_margin -max_utilization [expr {100 * $place_max_utilization}]
 upsize_slow_buffers [expr {320.0 * (100 - $eco_slew_margin) / 100}]
 

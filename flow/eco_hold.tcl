@@ -1,6 +1,4 @@
-# Second ECO round: hold repair on the first round's database and its freshly extracted wires. The first round times
-# the cells that it adds on wire-load estimates, and in r15 six scan-input hold paths that it had repaired to +10 ps
-# read -1.8 to -3.9 ps once rerouted and extracted. This round repairs only what still misses, on extracted wires.
+# Hold repair ECO
 
 source flow/open.tcl
 source flow/stage_report.tcl
@@ -13,7 +11,9 @@ set ::clock_tree_built 1
 read_constraints
 set test_inputs [get_ports {scan_en test_mode}]
 
-# Repair hold to this margin only: paths above it are timed on extracted wires and need nothing
+# Repair hold to this margin only, because paths above it are timed on extracted wires and need nothing. The first
+# round times the cells that it adds on wire-load estimates, and in r15 six scan-input hold paths that it had repaired
+# to +10 ps read -1.8 to -3.9 ps once rerouted and extracted.
 set eco_hold_margin 5
 set eco_setup_margin 10
 
@@ -34,22 +34,24 @@ proc net_pins {block} {
   return $nets
 }
 
+# Note the pins and the cells before repair
 set pins_before [net_pins $block]
 set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Start incremental routing
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 global_route -start_incremental
 
-# Hold with the test inputs free, then any setup that the hold buffers took, in the functional mode
+# Repair hold with the test inputs free, then setup in the functional mode
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [expr {100 * $place_max_utilization}]
 set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization [expr {100 * $place_max_utilization}]
 unset_case_analysis $test_inputs
 
-# Legalize the new and resized cells only, every other placed cell locked meanwhile
+# Legalize only the new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -65,7 +67,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Destroy the wires of every net whose pins changed or moved, and route them again
+# Reroute the changed nets
 set pins_after [net_pins $block]
 set destroyed 0
 foreach net [$block getNets] {
@@ -95,6 +97,7 @@ if {$destroyed > 0} {
 global_connect
 write_db $build_dir/11_eco_hold.odb
 
+# Extract and report
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/11_eco_hold.spef

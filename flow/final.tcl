@@ -1,4 +1,4 @@
-# Fill, final database, netlist, parasitics and constraints
+# Final database and views
 
 source flow/open.tcl
 source flow/stage_report.tcl
@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 filler_placement $fill_cells
 check_placement -verbose
 
-# Connect every supply pin, fill included, and check both grids
+# Connect and check supplies
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
@@ -20,7 +20,7 @@ check_power_grid -net VSS
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
-# Write the netlist without the physical-only cells
+# Write the netlist without fill and taps
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -31,7 +31,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $build_dir/final.v
 
-# Extract parasitics with the platform's rules, and time both corners on them
+# Extract parasitics for both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
@@ -39,7 +39,7 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/final.spef
 }
 
-# Read the functional constraints as sign-off does, with the test inputs held, after the parasitics
+# Read the functional constraints after the parasitics, with the test inputs held as sign-off holds them
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 write_sdc -no_timestamp $build_dir/final.sdc

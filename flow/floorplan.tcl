@@ -8,7 +8,7 @@ read_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Replace each flop by its scan twin, with the scan enable on SE; the chains are stitched after placement
+# Replace each flop by its scan twin. The chains are stitched after placement.
 puts "Replacing flops with scan flops"
 set scan_enable [$block findNet scan_en]
 foreach {plain scan} $scan_flop_map {
@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops: $replaced"
 
-# Measure the cells and macros to be placed
+# Measure cell and macro area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -57,6 +57,7 @@ set cdf_height [ord::dbu_to_microns [$cdf_master getHeight]]
 puts [format "Cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" $cell_area $macro_area \
   $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
+# Create the die, core and tracks
 set core_left $die_margin
 set core_bottom $die_margin
 set core_right [expr {$core_left + $core_width}]
@@ -78,6 +79,7 @@ proc macro_of {wrapper} {
   return $inst
 }
 
+# Place a macro and fix it
 proc place_at {inst x y orientation} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   $inst setOrient $orientation
@@ -85,7 +87,7 @@ proc place_at {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# Stack the working and tile-start macros flush with the south-east corner, pins west towards the channel
+# Stack the working and tile-start macros in the south-east corner, pins west
 set east_column [expr {$core_right - $cdf_width}]
 set stack_step [expr {$cdf_height + $stack_gap}]
 set y $core_bottom
@@ -94,7 +96,7 @@ foreach wrapper {u_cdf_work_lo u_cdf_work_hi u_cdf_tile_lo u_cdf_tile_hi} {
   set y [expr {$y + $stack_step}]
 }
 
-# Stack the query macros flush with the south edge, west of the channel, pins west towards the cost pipes
+# Stack the query macros on the south edge west of the channel, pins west
 set query_column [expr {$east_column - $channel_width - $cdf_width}]
 set y $core_bottom
 foreach wrapper {u_cdf_query1_hi u_cdf_query1_lo u_cdf_query0_hi u_cdf_query0_lo} {
@@ -130,7 +132,7 @@ set channel_right [expr {$east_column - $macro_halo}]
 create_blockage -region [list $channel_left $core_bottom $channel_right $column_top] -max_density $channel_density
 create_blockage -region [list $channel_left $column_top $channel_right [expr {$column_top + $channel_mouth_depth}]] -soft
 
-# Place pins by interface: links west, DMA north, configuration, clocks, resets and test south
+# Place pins by interface
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {

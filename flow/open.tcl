@@ -14,13 +14,14 @@ foreach lib $fast_libs {
   read_liberty -corner ff $lib
 }
 
-# Read a stage's checkpoint, or the technology and cell views for the first stage
+# Open a stage's checkpoint
 proc open_stage {name} {
   global build_dir
   read_db $build_dir/$name.odb
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# Read the technology and cell views for the first stage
 proc read_views {} {
   global tech_lef cell_lefs macro_lefs
   read_lef $tech_lef
@@ -29,14 +30,14 @@ proc read_views {} {
   }
 }
 
-# Read the functional constraints, with the test inputs free so that shift paths are timed and repaired
+# Read the functional constraints with the test inputs free, so that shift paths are timed and repaired
 proc read_constraints {} {
   global platform
   set ::test_inputs_free 1
   read_sdc constraints/func.sdc
   source $platform/setRC.tcl
 
-  # Keep repair to the allowed cells, and make it build trees for high fanout such as scan_en
+  # Limit repair to the allowed cells, and make it build trees for high fanout such as scan_en
   set_dont_use $::repair_dont_use
   set_max_fanout $::repair_max_fanout [current_design]
 }

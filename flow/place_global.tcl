@@ -34,7 +34,7 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Sort the scan flops by clock; chains never mix clocks, and the cfg_clk flops form the last chain
+# Sort the scan flops by clock. Chains never mix clocks, and the cfg_clk flops form the last chain.
 set core_flops {}
 set config_flops {}
 foreach inst [$block getInsts] {
@@ -224,7 +224,7 @@ foreach order $chains {
 
 # Buffer every port that carries a signal, now that the chains have their scan ports. Each buffer is placed at its
 # pin, and the net between them is held dont_touch, so that timing repair cannot remove the buffer and leave the port
-# on logic. The clocks get the tree's root buffers; unread inputs and tied outputs have nothing to buffer.
+# on logic. The clocks get the tree's root buffers, and unread inputs and tied outputs have nothing to buffer.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 set ports 0
 set buffered 0

@@ -3,7 +3,7 @@
 source flow/open.tcl
 open_stage 2_floorplan
 
-# Insert taps and end caps with the platform's script
+# Insert taps and end caps
 set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_L
 set ::env(MACRO_ROWS_HALO_X) $macro_halo
 set ::env(MACRO_ROWS_HALO_Y) $macro_halo
@@ -15,7 +15,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: followpins, M5 straps, M8 and M9 mesh with the block pins on M9
+# Core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $followpin_width -pitch [expr {2 * $row_height}] -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $followpin_width -pitch [expr {2 * $row_height}] -offset 0 -followpins
@@ -40,7 +40,7 @@ foreach bottom [lsort -real $bottoms] {
 }
 lappend edges [expr {$core_top - $mesh_width}]
 
-# Fill each stretch evenly with M8 straps, VSS and VDD in turn, from one end of the stretch to the other
+# Spread M8 straps evenly over each stretch, VSS and VDD in turn
 set index 0
 foreach {low high} $edges {
   set count [expr {int(ceil(($high - $low) / $mesh_horizontal_spacing)) + 1}]
@@ -52,7 +52,7 @@ foreach {low high} $edges {
   }
 }
 
-# Centre a VSS and VDD pair of M9 straps over the context macro in the north-west corner
+# Centre M9 straps over the context macro
 set context_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram7_128x64] getWidth]]
 set column_offset [expr {($context_width - $mesh_vertical_pitch / 2.0) / 2.0}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_vertical_pitch -offset $column_offset
@@ -63,16 +63,17 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_cut_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macros: M5 straps on their M4 pins, tied to the core's M8 straps. Their via stacks keep to one column of cuts,
-# because the deck flags V6 cuts that stand inside a wider M7 landing (V6.M7.AUX.2).
+# Macro grid. Keep its via stacks to one column of cuts, because the deck flags V6 cuts that stand inside a wider
+# M7 landing (V6.M7.AUX.2).
 define_pdn_grid -name macros -macro -default -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -spacing 0.072 -pitch $macro_strap_pitch -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_cut_rows -max_columns 1
 
+# Build the grid
 pdngen
 
-# Check that every supply pin reaches the grid
+# Connect and check supplies
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -23,7 +23,7 @@ set setup_tns [total_negative_slack -max -corner ss]
 set hold_wns [worst_slack -min -corner ff]
 set hold_tns [total_negative_slack -min -corner ff]
 
-# Time both one-cycle loops: the CDF adaptation entry register, and the context flops between commit and query
+# Time both one-cycle loops
 set entry [get_cells -quiet {u_cdf_update.entry_data*}]
 set context [get_cells -quiet {u_context_unit.above_part* u_context_unit.above_mode* u_context_unit.left_part* u_context_unit.left_mode*}]
 set query [get_cells -quiet {u_query_unit.*}]
@@ -38,7 +38,7 @@ foreach corner {ss ff} {
   }
 }
 
-# Count the placed cells as the size check does, with buffers, ties, taps and macros aside, and the SLVT share
+# Count cells and the SLVT share as the size check does
 set logic 0
 set cells 0
 set slvt 0
@@ -59,6 +59,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Write the summary
 set channel [open $report w]
 puts $channel "stage $stage"
 puts $channel [format "cells %d, logic cells %d, cell area %.0f um2, SLVT %.1f%%" $cells $logic $cell_area [expr {100.0 * $slvt / $cells}]]

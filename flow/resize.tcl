@@ -1,18 +1,18 @@
-# Design repair and timing repair after global placement
+# Repair after global placement
 
 source flow/open.tcl
 open_stage 4_place_global
 read_constraints
 estimate_parasitics -placement
 
-# Buffer long wires and high fanout, and fix slew and capacitance
+# Repair slew, capacitance and fanout
 repair_design
 
-# Repair setup on the placed design; SLVT stays within its share of the cells
+# Repair setup. SLVT stays within its share of the cells.
 repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $place_max_utilization}]
 report_design_area
 
-# Connect the supplies of added cells
+# Connect supplies
 global_connect
 
 write_db $build_dir/5_resize.odb

@@ -4,7 +4,7 @@ source flow/open.tcl
 open_stage 8_route_global
 set drc_report $build_dir/9_route_detail.drc.rpt
 
-# Return the number of violations in the router's report
+# Count the violations in a router report
 proc drc_count {report} {
   set channel [open $report r]
   set count [regexp -all -line {^\s*violation type:} [read $channel]]
@@ -16,7 +16,7 @@ proc drc_count {report} {
 detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations -verbose 1
 puts "Routing violations: [drc_count $drc_report]"
 
-# Repair antennas that the routed wires break, and route again where diodes went in
+# Repair antennas and route again
 if {[check_antennas -report_file $build_dir/9_route_detail.antenna.rpt] > 0} {
   repair_antennas
   detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations -verbose 1

@@ -27,7 +27,7 @@ report_clock_branches $build_dir/8_route_global.clock_branches_balanced.rpt
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair slew, capacitance and fanout with global-route parasitics, and reroute the nets that legalization moved
+# Repair slew, capacitance and fanout, and reroute moved nets
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -47,14 +47,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/8_route_global.congestion.rpt
 check_placement -verbose
 
-# Check antennas on the routed guides, and repair them if the rules find any
+# Check and repair antennas
 if {[check_antennas -report_file $build_dir/8_route_global.antenna.rpt] > 0} {
   repair_antennas
   check_placement -verbose
   check_antennas -report_file $build_dir/8_route_global.antenna.rpt
 }
 
-# Connect the supplies of added cells, and report with global-route parasitics
+# Connect supplies and report
 global_connect
 estimate_parasitics -global_routing
 report_stage 8_route_global

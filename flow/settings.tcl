@@ -11,7 +11,7 @@ set lib_dir $platform/lib/NLDM
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set macro_names {fakeram7_64x256 fakeram7_128x64}
 
-# Return the platform's Liberty files of one flavour at one corner
+# Liberty files of one flavour at one corner
 proc corner_libs {flavour corner} {
   global lib_dir
   set files {}
@@ -28,7 +28,7 @@ foreach name $macro_names {
   lappend macro_lefs $platform/lef/$name.lef
 }
 
-# Synthesis: LVT at the slow corner; SLVT is left to timing repair
+# Synthesis in LVT at the slow corner, leaving SLVT to timing repair
 set synth_libs [corner_libs L SS]
 set synth_period_ps 1000
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
@@ -40,7 +40,7 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set pass_buffer {BUFx2_ASAP7_75t_L A Y}
 
-# Physical views: LVT base cells, SLVT for repair, and the macros
+# Physical views and corner libraries
 set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set slow_libs [concat [corner_libs L SS] [corner_libs SL SS] $macro_libs]
 set fast_libs [concat [corner_libs L FF] [corner_libs SL FF] $macro_libs]
@@ -56,8 +56,8 @@ set scan_cfg_clock cfg_clk
 set reset_pin_stage {u_*reset*pin_stage*}
 
 # Floorplan
-# The core is fixed at RTL freeze: the scan netlist's 6,814 um2 of cells and 12,810 um2 of macros at 56% utilization
-# and a height of 1.6 times the width, rounded to whole sites and to steps of eight rows
+# The core is fixed at RTL freeze. It holds the scan netlist's 6,814 um2 of cells and 12,810 um2 of macros at 56%
+# utilization and a height of 1.6 times the width, rounded to whole sites and to steps of eight rows.
 set utilization 0.56
 set aspect_ratio 1.6
 set core_width 148.014
@@ -114,13 +114,13 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_buffers_max 24
-# Farthest a flop may hang from its leaf buffer before it is moved to a nearer leaf of its tree
+# Move a flop that hangs farther than this from its leaf buffer to a nearer leaf of its tree
 set clock_sink_max_distance 40
 set macro_clock_advance 80
 set macro_clock_repeater BUFx12_ASAP7_75t_L
 set macro_clock_repeater_distance 60
-# Repair hold to 10 ps above zero: the block's hold reads 4 to 6 ps worse in flat timing at the top than alone, and
-# the placement estimate of the short hold paths is a few ps off the extracted wires
+# Repair hold to 10 ps above zero, because the block's hold reads 4 to 6 ps worse in flat timing at the top than
+# alone, and the placement estimate of the short hold paths is a few ps off the extracted wires
 set hold_margin 10
 # The SDC's hold uncertainty, and the extra hold allowed at the SRAM clock pins during repair at the clock tree stage
 set hold_uncertainty 8
@@ -133,7 +133,7 @@ set detail_route_iterations 64
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 set rcx_rules $platform/rcx_patterns.rules
 
-# GDS: the kit has no layout for the SRAM macros, so they stay empty cells
+# GDS, with the SRAM macros left as empty cells because the kit has no layout for them
 set klayout_tech $platform/KLayout/asap7.lyt
 set gds_files [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
 set gds_empty_cells {fakeram7_.*}

@@ -42,13 +42,13 @@ proc mean_latency {clock pins corner} {
   return [lindex [latency_range $clock $pins $corner] 1]
 }
 
-# Write the figures of a stage: cells, SLVT share, utilization, slack at both corners, both loops and the clocks
+# Report a stage's cells, slack, loops and clocks
 proc report_stage {stage} {
   global build_dir max_slvt_share
   set block [ord::get_db_block]
   set report $build_dir/$stage.timing.rpt
 
-  # Count cells as the size check does, with fill, decap, taps and macros aside
+  # Count cells as the size check does
   set cells 0
   set logic 0
   set slvt 0
@@ -104,7 +104,7 @@ proc report_stage {stage} {
   lappend lines [format "hold WNS at FF %.1f ps, TNS %.1f ps" [worst_slack -min -corner ff] [total_negative_slack -min -corner ff]]
   lappend lines [format "hold WNS at SS %.1f ps" [worst_slack -min -corner ss]]
 
-  # Time both one-cycle loops: the CDF adaptation entry register, and the context flops between commit and query
+  # Time both one-cycle loops
   set entry [get_cells -quiet {u_cdf_update.entry_data*}]
   set context [get_cells -quiet {u_context_unit.above_part* u_context_unit.above_mode* u_context_unit.left_part* u_context_unit.left_mode*}]
   set query [get_cells -quiet {u_query_unit.*}]
@@ -117,7 +117,7 @@ proc report_stage {stage} {
     }
   }
 
-  # Give the latency of each clock at its flops, and its spread
+  # Report clock latency and skew
   foreach clock {clk cfg_clk} {
     set pins [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock==1"]
     foreach corner {ss ff} {

@@ -22,10 +22,10 @@ foreach name $macro_names {
   setattr -set keep 1 t:$name
 }
 
-# Keep the units apart until mapping, so that instance names carry the hierarchy. No flop is merged into a table's
-# read port (-nordff): memory_dff took the query port's size register into the decode tables and memory_map rebuilt
-# it after them as start_node, and did the same to the commit queue's first-row entries, so that 35 registers of the
-# RTL had no partner in the netlist (sign-off rtl check, r11).
+# Keep the units apart until mapping, so that instance names carry the hierarchy. Merge no flop into a table's read
+# port (-nordff), because memory_dff took the query port's size register into the decode tables and memory_map
+# rebuilt it after them as start_node. It did the same to the commit queue's first-row entries, and 35 registers of
+# the RTL had no partner in the netlist (sign-off rtl check, r11).
 synth -run :fine -nordff
 setattr -mod -set gate_cost_equivalent 1 =A:liberty_cell
 keep_hierarchy -min_cost 500
@@ -73,7 +73,7 @@ check -assert -mapped
 # Report cells and area
 tee -o $build_dir/synth_stat.txt stat {*}$liberty_args -liberty [lindex $macro_libs 0] -liberty [lindex $macro_libs 1]
 
-# Count logic cells by unit, with buffers, ties and macros aside as the size check counts them
+# Count logic cells by unit as the size check does
 proc cell_names {selection} {
   set names {}
   foreach line [split [tee -q -s result.string select -list {*}$selection] "\n"] {

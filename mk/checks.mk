@@ -48,7 +48,7 @@ check-loops:
 	DB=$(DB) SPEF=$(SPEF) CHECKS_DIR=$(CHECKS_DIR) timeout $(TIME_LIMIT) $(OPENROAD) scripts/loop_slack.tcl 2>&1 \
 	  | tee $(CHECKS_DIR)/loop_slack_$(STAGE).log
 
-# Placed cells against the plan
+# Placed cells against the planned size
 check-cells:
 	@mkdir -p $(CHECKS_DIR)
 	DB=$(DB) PLANNED_CELLS=$(PLANNED_CELLS) timeout $(TIME_LIMIT) $(OPENROAD) scripts/placed_cells.tcl 2>&1 \

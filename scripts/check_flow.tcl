@@ -47,15 +47,15 @@ if {[catch {read_sdc constraints/$mode.sdc} message]} {
   fail "constraints/$mode.sdc: $message"
 }
 
-# Look for unconstrained endpoints, unclocked registers and ports without delays
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so in shift mode the gated registers look
-# unclocked; their endpoints are judged in functional mode here and in every mode by sign-off.
+# Look for unconstrained endpoints, unclocked registers and ports without delays. OpenSTA passes no clock edge
+# through a clock gate whose SE is held at 1, so in shift mode the gated registers look unclocked. Their endpoints are
+# judged in functional mode here and in every mode by sign-off.
 set endpoints [expr {$mode eq "func"}]
 foreach problem [sta::check_timing_cmd 1 1 1 $endpoints $endpoints 1 1] {
   fail "[lindex $problem 0] [lrange $problem 1 5]"
 }
 
-# Check each macro: placed and fixed, inside the core, on the manufacturing grid, in an allowed orientation, alone
+# Check each macro's placement
 set core [$block getCoreArea]
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
 set macros {}
@@ -113,6 +113,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Supply pins checked: $supply_pins"
+
 # The cells are not yet on rows after global placement, so check the grid's own shapes
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -floorplanning} message]} {
@@ -120,6 +121,7 @@ foreach net {VDD VSS} {
   }
 }
 
+# Give the verdict
 if {$failures > 0} {
   puts "CHECK FLOW FAILED: $failures problems"
   exit 1

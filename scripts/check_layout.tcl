@@ -112,7 +112,7 @@ if {$intruders > 5} {
   fail "$intruders cells in all lie in macro keep-outs"
 }
 
-# Pin sides: links west, DMA north, the rest south; pins on the platform's pin layers
+# Pin sides and layers
 set die [$block getDieArea]
 set sides {query_ left commit_ left cost_ left dma_ top}
 foreach bterm [$block getBTerms] {
@@ -146,7 +146,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Routing layers: signals and clocks stop at M7, supply pins on M9
+# Routing and supply pin layers
 if {[lindex [split $signal_layers -] end] ne "M7" || [lindex [split $clock_layers -] end] ne "M7"} {
   fail "signal or clock routing reaches beyond M7"
 }
@@ -216,7 +216,7 @@ if {$stacked > 0} {
   fail "$stacked supply vias on M6 lie in the query macros' write-data band"
 }
 
-# Scan chains: each runs from scan_in to scan_out through SI and QN, on one clock, with no reset pin stage at an end
+# Scan chains
 proc clock_port {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -247,7 +247,9 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-# Follow a scan net, through buffers, to the next scan flop; return it and the net that it drives, else the port's net
+
+# Follow a scan net through buffers to the next scan flop, and return the flop and the net that it drives. last_net
+# keeps the last net with a port.
 proc next_scan_flop {net} {
   global last_net
   set last_net $net
@@ -271,6 +273,7 @@ proc next_scan_flop {net} {
   return [list NULL NULL]
 }
 
+# Trace each chain
 set stitched 0
 set chains 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -313,6 +316,7 @@ if {$stitched != $scan_flops} {
   fail "$stitched of $scan_flops scan flops are on a chain"
 }
 
+# Give the verdict
 if {$failures > 0} {
   puts "CHECK LAYOUT FAILED: $failures problems"
   exit 1

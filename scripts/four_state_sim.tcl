@@ -33,7 +33,7 @@ if {[llength $cells] != 1} {
 lappend sources {*}$cells tb/four_state_tb.sv
 puts "Compiling [llength [dict get $design files]] RTL files in Icarus"
 
-# Build the driver; Icarus's own messages name any construct it cannot read
+# Build the driver. Icarus names any construct that it cannot read.
 set image $checks_dir/four_state.vvp
 file delete $image
 if {[catch {exec iverilog -g2012 -o $image -s four_state_tb {*}$sources 2>@1} message]} {
@@ -41,7 +41,7 @@ if {[catch {exec iverilog -g2012 -o $image -s four_state_tb {*}$sources 2>@1} me
   stop "Icarus cannot read the RTL"
 }
 
-# Run, and pass only on the driver's own verdict
+# Run, and pass only on the driver's verdict
 set time_limit [expr {[info exists ::env(SIMULATION_LIMIT)] ? $::env(SIMULATION_LIMIT) : 600}]
 puts "Simulating, with a limit of $time_limit s"
 set channel [open "| timeout $time_limit vvp -n $image 2>@1" r]

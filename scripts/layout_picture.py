@@ -109,7 +109,7 @@ view_box = die.enlarged(margin, margin)
 scale = image_height / view_box.height()
 image_width = int(math.ceil(view_box.width() * scale))
 
-# Draw the macros, labelled inside with the wrapper instance and the master, or beside them where the label is wider
+# Draw and label the macros
 macro_layer = layout.layer(1000, 0)
 inside_layer = layout.layer(1001, 0)
 beside_layer = layout.layer(1002, 0)
@@ -157,7 +157,7 @@ for x, y in pins:
     top.shapes(pin_layer).insert(tick)
 top.shapes(die_layer).insert(die)
 
-# Show the signal metals above the M2 rails, each in one solid colour; names read "19 / 0 M1 drawing"
+# Show the signal metals above the M2 rails, each in one solid colour. Layer names read "19 / 0 M1 drawing".
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

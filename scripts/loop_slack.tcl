@@ -37,7 +37,7 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 
-# Take the parasitics from SPEF; an unrouted database gets the placement estimate
+# Take the parasitics from SPEF. An unrouted database gets the placement estimate.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -89,8 +89,8 @@ if {[llength $query] == 0} {
 }
 puts "Registers: entry [llength $entry], working macros [llength $working], commit port [llength $commit_port], context [llength $context], query [llength $query]"
 
-# Path groups of both loops: the adaptation loop closes through the entry register, and the
-# context write-through runs from the commit port register through the context flops to the query registers
+# Segments of both loops. The adaptation loop closes through the entry register, and the context write-through runs
+# from the commit port register through the context flops to the query registers.
 set segments [list \
   "adaptation loop" "entry to entry" [list -from $entry -to $entry] \
   "adaptation loop" "working macros to entry" [list -from $working -to $entry] \

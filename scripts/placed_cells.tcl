@@ -130,13 +130,13 @@ if {[dict get $counts other] > 0} {
   puts "Cells in other, first [llength $other_examples]: [join $other_examples {, }]"
 }
 
-# Confirm one level: with the kit's SRAMs as the only macros, sign-off's flat timing covers every path
+# Confirm a single level. With the kit's SRAMs as the only macros, sign-off's flat timing covers every path.
 if {[llength $other_blocks]} {
   stop "hardened blocks [join $other_blocks {, }] need flat timing across the levels"
 }
 puts "One level: the $macros macros are kit SRAMs, so sign-off times the whole block flat"
 
-# Hold the count to the plan
+# Check the count against the planned size
 set low [expr {round($planned * (1 - $tolerance))}]
 set high [expr {round($planned * (1 + $tolerance))}]
 set figure [format "placed cells %d, %+.1f%% against the planned %d (allowed %d to %d)" \

@@ -64,7 +64,7 @@ proc driver_of {net} {
   return NULL
 }
 
-# Follow a net through buffers and inverters; return the scan inputs and scan outputs that it reaches, each with its inversion
+# Return the scan inputs and scan outputs that a net reaches through buffers and inverters, each with its inversion
 proc scan_loads {net} {
   set found {}
   set pending [list $net 0]
@@ -120,7 +120,7 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Sort the flops: scan flops by clock, and any flop without a scan input is a fault
+# Sort the scan flops by clock, and fail any flop without a scan input
 set scan_flops {}
 set clock_of {}
 foreach inst [$block getInsts] {
@@ -254,7 +254,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts [format "Chain %2d: %5d flops on %s, %s" $chain [llength $order] [join $clocks ,] [expr {$inverted ? "inverting" : "not inverting"}]]
 }
 
-# Check that the chains cover every scan flop, and that the cfg_clk flops form the last chain, as the shift constraints time it
+# Check that the chains cover every scan flop, and that the cfg_clk flops form the last chain, as the shift
+# constraints time it
 if {[dict size $lengths] != $scan_chains} {
   fail "[dict size $lengths] of $scan_chains chains run from scan_in to scan_out"
 }

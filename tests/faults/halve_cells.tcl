@@ -1,4 +1,4 @@
-# Deliberate test bug: remove every second standard cell from the final database
+# Deliberate test bug: remove every second cell
 
 set db [expr {[info exists ::env(DB)] ? $::env(DB) : "build/flow/final.odb"}]
 read_db $db

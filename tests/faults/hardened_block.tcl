@@ -1,10 +1,10 @@
-# Deliberate test bug: add an instance of a hardened block to the final database
+# Deliberate test bug: add a hardened block
 
 set db [expr {[info exists ::env(DB)] ? $::env(DB) : "build/flow/final.odb"}]
 read_db $db
 set block [ord::get_db_block]
 
-# Make a block master of 10 um square and place one instance in the die's corner
+# Place a 10 um square block in the die's corner
 set library [lindex [[ord::get_db] getLibs] 0]
 set master [odb::dbMaster_create $library rate_partition]
 $master setType BLOCK

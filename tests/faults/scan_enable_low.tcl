@@ -1,4 +1,4 @@
-# Deliberate test bug: tie one scan flop's scan enable low in the final netlist
+# Deliberate test bug: tie one scan enable low
 
 set netlist [expr {$argc ? [lindex $argv 0] : "build/flow/final.v"}]
 set channel [open $netlist]

@@ -1,4 +1,4 @@
-# Deliberate test bug: swap every second LVT cell of the final database to its SLVT twin
+# Deliberate test bug: swap every second LVT cell to SLVT
 
 set db [expr {[info exists ::env(DB)] ? $::env(DB) : "build/flow/final.odb"}]
 read_db $db
