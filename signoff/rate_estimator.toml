@@ -141,39 +141,39 @@ sources.VSS = [
 # Faults for the own checks
 [[fault]]
 name = "scan_enable_low"
-build = "tclsh tests/faults/scan_enable_low.tcl build/flow/final.v"
+build = "tclsh tests/cases/faults/scan_enable_low.tcl build/flow/final.v"
 command = "make check-scan STAGE=final"
 says = "SCAN SHIFT FAILED"
 needs = ["build/flow/final.v"]
 
 [[fault]]
-patch = "tests/faults/commit_hold_reset.patch"
+patch = "tests/cases/faults/commit_hold_reset.patch"
 command = "make check-four-state"
 says = "FOUR STATE FAILED"
 
 [[fault]]
-patch = "tests/faults/loop_period_cut.patch"
+patch = "tests/cases/faults/loop_period_cut.patch"
 command = "make check-loops STAGE=final"
 says = "LOOP SLACK FAILED"
 needs = ["build/flow/final.odb", "build/flow/final.spef"]
 
 [[fault]]
 name = "halve_cells"
-build = "openroad -no_splash -exit tests/faults/halve_cells.tcl"
+build = "openroad -no_splash -exit tests/cases/faults/halve_cells.tcl"
 command = "make check-cells STAGE=final"
 says = "PLACED CELLS FAILED"
 needs = ["build/flow/final.odb"]
 
 [[fault]]
 name = "hardened_block"
-build = "openroad -no_splash -exit tests/faults/hardened_block.tcl"
+build = "openroad -no_splash -exit tests/cases/faults/hardened_block.tcl"
 command = "make check-cells STAGE=final"
 says = "need flat timing across the levels"
 needs = ["build/flow/final.odb"]
 
 [[fault]]
 name = "slvt_share"
-build = "openroad -no_splash -exit tests/faults/slvt_share.tcl"
+build = "openroad -no_splash -exit tests/cases/faults/slvt_share.tcl"
 command = "make check-floorplan STAGE=final"
 says = "more than 32%"
 needs = ["build/flow/final.odb"]
