@@ -2,6 +2,7 @@
 
 source flow/open.tcl
 source flow/stage_report.tcl
+source flow/route_eco.tcl
 open_stage 9_route_detail
 set block [ord::get_db_block]
 
@@ -223,10 +224,7 @@ puts "Wires destroyed on changed nets: $destroyed"
 # Route the changed nets, globally and then in detail
 global_route -end_incremental -congestion_report_file $build_dir/10_eco.congestion.rpt
 set drc_report $build_dir/10_eco.drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations -verbose 1
-set channel [open $drc_report r]
-puts "Routing violations: [regexp -all -line {^\s*violation type:} [read $channel]]"
-close $channel
+route_eco $drc_report
 
 # Connect the supplies of added cells, and write the database before extraction drops the router's patches
 global_connect

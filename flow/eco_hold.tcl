@@ -2,6 +2,7 @@
 
 source flow/open.tcl
 source flow/stage_report.tcl
+source flow/route_eco.tcl
 open_stage 10_eco
 set block [ord::get_db_block]
 foreach corner {ss ff} {
@@ -85,10 +86,7 @@ puts "Wires destroyed on changed nets: $destroyed"
 global_route -end_incremental -congestion_report_file $build_dir/11_eco_hold.congestion.rpt
 if {$destroyed > 0} {
   set drc_report $build_dir/11_eco_hold.drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations -verbose 1
-  set channel [open $drc_report r]
-  puts "Routing violations: [regexp -all -line {^\s*violation type:} [read $channel]]"
-  close $channel
+  route_eco $drc_report
 } else {
   puts "No net changed, so nothing is routed again"
 }

@@ -31,12 +31,12 @@ $(ROUTED): $(GLOBAL_ROUTED) $(call src,flow/route_detail.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(LOGS)/9_route_detail.log
 
 # Extract the routed database in a session of its own, then repair it in the next
-$(ECO_DB): $(ROUTED) $(call src,flow/extract.tcl flow/eco.tcl flow/stage_report.tcl) $(FLOW_COMMON)
+$(ECO_DB): $(ROUTED) $(call src,flow/extract.tcl flow/eco.tcl flow/route_eco.tcl flow/stage_report.tcl) $(FLOW_COMMON)
 	STAGE=9_route_detail $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/10_eco_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/10_eco.log
 
 # A second round of hold repair on the first round's extracted wires
-$(ECO_HOLD_DB): $(ECO_DB) $(call src,flow/eco_hold.tcl flow/stage_report.tcl) $(FLOW_COMMON)
+$(ECO_HOLD_DB): $(ECO_DB) $(call src,flow/eco_hold.tcl flow/route_eco.tcl flow/stage_report.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/11_eco_hold.log
 
 $(FINAL) $(FINAL_VIEWS) &: $(ECO_HOLD_DB) $(call src,flow/final.tcl flow/stage_report.tcl flow/clock_branches.tcl) $(FLOW_COMMON)
