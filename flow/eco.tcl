@@ -205,26 +205,14 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Destroy the wires of every net whose pins changed or moved
-set pins_after [net_pins $block]
-set destroyed 0
-foreach net [$block getNets] {
-  set id [$net getId]
-  if {[dict exists $pins_before $id] && [dict get $pins_before $id] eq [dict get $pins_after $id]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "Wires destroyed on changed nets: $destroyed"
+# Free the wires of the changed nets and of the cells that they reach
+set access_file $build_dir/10_eco.access
+destroy_changed_wires $pins_before [net_pins $block] $access_file
 
 # Route the changed nets, globally and then in detail
 global_route -end_incremental -congestion_report_file $build_dir/10_eco.congestion.rpt
 set drc_report $build_dir/10_eco.drc.rpt
-route_eco $drc_report
+route_eco $drc_report $access_file
 
 # Connect the supplies of added cells, and write the database before extraction drops the router's patches
 global_connect

@@ -69,24 +69,12 @@ foreach inst $locked {
 check_placement -verbose
 
 # Reroute the changed nets
-set pins_after [net_pins $block]
-set destroyed 0
-foreach net [$block getNets] {
-  set id [$net getId]
-  if {[dict exists $pins_before $id] && [dict get $pins_before $id] eq [dict get $pins_after $id]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "Wires destroyed on changed nets: $destroyed"
+set access_file $build_dir/11_eco_hold.access
+set destroyed [destroy_changed_wires $pins_before [net_pins $block] $access_file]
 global_route -end_incremental -congestion_report_file $build_dir/11_eco_hold.congestion.rpt
 if {$destroyed > 0} {
   set drc_report $build_dir/11_eco_hold.drc.rpt
-  route_eco $drc_report
+  route_eco $drc_report $access_file
 } else {
   puts "No net changed, so nothing is routed again"
 }

@@ -30,14 +30,24 @@ $(GLOBAL_ROUTED): $(CTS_DB) $(call src,flow/route_global.tcl flow/stage_report.t
 $(ROUTED): $(GLOBAL_ROUTED) $(call src,flow/route_detail.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(LOGS)/9_route_detail.log
 
+# Run an ECO stage in up to three sessions. An attempt that stops on a pin without an access point (DRT-1231) names
+# its cell in the stage's access file, and the next session frees that cell's wires before routing.
+define eco_attempts
+	rm -f $(BUILD_DIR)/$(2).access
+	for attempt in 1 2 3; do \
+	  $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2)_$$attempt.log && cp $(LOGS)/$(2)_$$attempt.log $(LOGS)/$(2).log && exit 0; \
+	  test -s $(BUILD_DIR)/$(2).access || exit 1; \
+	done; exit 1
+endef
+
 # Extract the routed database in a session of its own, then repair it in the next
 $(ECO_DB): $(ROUTED) $(call src,flow/extract.tcl flow/eco.tcl flow/route_eco.tcl flow/stage_report.tcl) $(FLOW_COMMON)
 	STAGE=9_route_detail $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/10_eco_extract.log
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/10_eco.log
+	$(call eco_attempts,eco,10_eco)
 
 # A second round of hold repair on the first round's extracted wires
 $(ECO_HOLD_DB): $(ECO_DB) $(call src,flow/eco_hold.tcl flow/route_eco.tcl flow/stage_report.tcl) $(FLOW_COMMON)
-	$(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/11_eco_hold.log
+	$(call eco_attempts,eco_hold,11_eco_hold)
 
 $(FINAL) $(FINAL_VIEWS) &: $(ECO_HOLD_DB) $(call src,flow/final.tcl flow/stage_report.tcl flow/clock_branches.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
