@@ -176,9 +176,10 @@ proc upsize_slow_buffers {limit} {
 repair_design -slew_margin $eco_slew_margin -max_utilization [expr {100 * $place_max_utilization}]
 upsize_slow_buffers [expr {320.0 * (100 - $eco_slew_margin) / 100}]
 
-# Repair setup to 10 ps above zero. Repair times the nets that it changes on global-route estimates, and a path that
-# it left at +3.3 ps read -1.0 ps once rerouted and extracted (r09-eco).
-set eco_setup_margin 10
+# Repair setup to 15 ps above zero, so that 10 ps remain after rerouting. Repair times the nets that it changes on
+# global-route estimates, and a path that it left at +3.3 ps read -1.0 ps once rerouted and extracted (r09-eco), and
+# one left at +10 ps read +9.3 ps (r18).
+set eco_setup_margin 15
 
 # Repair setup in the functional mode, then hold with the test inputs free, then the setup that hold took
 set_case_analysis 0 $test_inputs
