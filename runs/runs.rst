@@ -170,3 +170,23 @@ A routed run gives the final stage's timing instead, with extracted parasitics a
      - 0 router, 0 judged deck markers
      - 7,874
      - 61,870 (45,950 logic)
+   * - r17-clock-branches
+     - cb43e7b
+     - global routing (stopped there; r18 repeats it)
+     - +1.0 (global route)
+     - 0
+     - +9.9 (global route)
+     - 0
+     - not run
+     - 7,519
+     - 56,818 (45,944 logic)
+   * - r18-closure
+     - cb43e7b, ECO stages of 3840e9c
+     - whole sign-off of the GDS, from a clean checkout
+     - +9.8
+     - 0
+     - +7.1
+     - 0
+     - 0 router, 0 judged deck markers
+     - 7,542
+     - 57,115 (45,944 logic)
