@@ -5,7 +5,7 @@ The rate estimator serves AV1 mode decision in one encoder core. For every candi
 each partition type and each intra mode from the symbol distributions (CDFs) of the current tile, and it adapts those
 distributions as mode decision commits its choices. The transcoder has eight encoder cores with one estimator each,
 sized for 4K at 120 frames per second, which is about 245,000 superblocks of 64x64 pixels a second. The block is
-hardened as one flat ASAP7 macro, ``rate_estimator``, at 1.0 GHz, with about 50,000 placed cells and nine SRAM
+hardened as one flat ASAP7 macro, ``rate_estimator``, at 1.0 GHz, with about 57,000 placed cells and nine SRAM
 macros. Its costs and CDFs are bit-exact with the AV1 reference encoder.
 
 The *Rate estimator interface* gives every port, field, command, register and ordering rule. This document describes
@@ -322,19 +322,77 @@ the core to the configuration domain is a level or a sticky bit. A configuration
 ``clk`` cycles. The ``cfg_clk`` tree is balanced to the ``clk`` tree at the registers that cross. Both clock roots
 enter on the south edge.
 
-Every clock gate is a ``clock_gate`` wrapper around ICGx1_ASAP7_75t_L, with SE tied to ``scan_en``. Its enable is a
-registered or early-decoded condition that the unit has work in the next cycle. A gate in front of registers that
-are reset is also enabled while the unit's reset is applied, so that the synchronous reset reaches them. There is
-one gate for each cost pipe, one each for the update unit and the context unit, two in the copy engine (the DMA
-buffers and the copy data registers) and 22 in the accumulator. The query unit and the commit unit run on ``clk``.
-The SRAM clock pins are leaves of the register tree, beside the logic that they serve, and there is no separate macro
-tree.
+Every clock gate is a ``clock_gate`` wrapper around ICGx1_ASAP7_75t_L, with SE tied to ``scan_en``. There is one
+gate for each cost pipe, one each for the update unit and the context unit, two in the copy engine (the DMA buffers
+and the copy data registers) and 22 in the accumulator. The query unit and the commit unit run on ``clk``. The SRAM
+clock pins are leaves of the register tree, beside the logic that they serve, and there is no separate macro tree.
+
+A gate must pass every edge of ``clk`` at which a register behind it would load a value other than the one it holds.
+The gates named ``u_clock_gate``, one in each cost pipe, the update unit, the context unit and the accumulator, stand
+in front of registers that are reset. Each of them must also pass every edge at which its unit's reset leaf is low,
+which are edges 3 to n + 2 of a core reset (see Resets), whatever those registers hold. Each enable is a registered or early-decoded condition that the unit has work in the next
+cycle, ORed with the inverted reset leaf where the unit has reset registers. An enable may also pass edges that load
+nothing, such as those at which ``dma_in_ready`` is high and no beat is offered. The table gives, for each gate, the
+edges that it must pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Gate
+     - Registers behind it
+     - Edges that it must pass
+   * - ``u_clock_gate`` of each ``cost_pipe``
+     - Stage registers and their valid bits
+     - A row read for the pipe arrives or moves along the stages, and every edge of a core reset
+   * - ``u_cdf_update.u_clock_gate``
+     - U0 to U3 and their valid bits
+     - An update enters U0 or moves through U0 to U3, and every edge of a core reset
+   * - ``u_context_unit.u_clock_gate``
+     - Above segment, left column, superblock column, first-row flag, swap step and ``context_done``
+     - A block or partition commit changes the contexts (the edge after its acceptance), a swap or clear is requested,
+       steps or ends, and every edge of a core reset
+   * - ``u_cost_accumulator.u_clock_gate``
+     - Slot tags, pipeline registers, ready flags and the cost port register
+     - A query's costs are on their way from the pipes, a result entry is ready or a beat waits at the cost port, and
+       every edge of a core reset
+   * - ``u_step_gate`` of each result entry and read step
+     - The costs that the step writes into the entry
+     - The step writes the entry
+   * - ``u_gather_gate`` of each result entry
+     - The entry's gathered partition fields
+     - The partition step or the gather writes the entry
+   * - ``u_cfl_gate`` of each result entry
+     - The entry's CFL field
+     - The CFL sum of the entry's query is written
+   * - ``u_copy_engine.u_dma_clock_gate``
+     - DMA input register and the save's hold and output registers
+     - A load beat is accepted, or the save moves a row towards ``dma_out_data``
+   * - ``u_copy_engine.u_copy_clock_gate``
+     - Copy data registers
+     - A row read for a copy or the save arrives, or a load beat leaves the DMA input register
 
 The tree builder's clustering can hang a flop on a leaf buffer far from it: in the run record *Frozen RTL to GDS
 and the first whole sign-off* one reset flop sat 82 um from its driver, 72 ps after the other port registers, and
 another flop's clock slew reached 64.5 ps. After the tree is built, the flow therefore moves every flop more than
 40 um from its leaf buffer onto the nearest leaf of the same tree at the same depth (same clock gate or port, same
 number of buffers above), and removes any tree buffer that is left without loads.
+
+The tree builder balances the gated branches against the ungated registers on its own wire model, which takes each
+net as a straight Steiner tree. The routed wires differ where a net crosses a macro column, because the macros block
+M4 and the router takes the net round the column's end. In the run record *A clean checkout through GDS and the whole sign-off*
+the net from ``clkbuf_1_1__f_clk`` to ``clkbuf_leaf_5_clk`` was routed 139 um long for a bounding box of 82 um, and
+that leaf buffer took 103 ps at SS against 54 ps estimated. The update unit's gate and both copy engine gates hang
+below it, so their branches reached their flops 40 to 70 ps after the ungated registers, while the accumulator's first
+gate and the third cost pipe's came 30 to 36 ps early.
+
+The global routing stage therefore balances every clock gate's branch on global-route parasitics before any repair.
+A gate whose branch is more than 15 ps late at SS is fed by its own BUFx12 from a net higher up the tree, chosen by an
+estimate of the new wire's delay, and an early gate gets BUFx4 delay buffers (about 28 ps each) in front of its clock
+pin. The new wires are routed and the branches measured again, for up to five rounds, until the mean latency of every
+branch lies within 15 ps of the ungated registers' mean. The clock tree, global routing and final stages each write
+the insertion delay of every branch (each clock gate, the ungated trunk, the SRAM clocks and ``cfg_clk``) at SS and FF
+to ``*.clock_branches*.rpt``.
 
 The accumulator's first gate clocks its control and pipeline registers. The other 21 clock the result entries: for
 each of the three entries, one gate for the costs of each read step, one for the partition fields that the gather
@@ -379,9 +437,16 @@ copy starts, so the reset value takes effect at the next tile.
 Test
 ----
 
-The design has full scan in sixteen chains, stitched by placement. No chain mixes clocks, the ``cfg_clk`` registers
-form their own chain, and no chain ends on the first register of a reset pipeline. The scan ports stand in the RTL,
-with ``scan_out`` driven low until the flow stitches the chains. In the ``scan_shift`` mode both clocks run at
+The design has full scan in sixteen chains, stitched by placement. No chain mixes clocks, and the ``cfg_clk``
+registers form their own chain. Each chain starts and ends on an ungated register of its clock's trunk, never on a
+gated register or on the first register of a reset pipeline. A chain's first register takes ``scan_in`` and its last
+drives ``scan_out``, so both are port registers in the functional mode and must keep the trunk's clock latency to stay
+inside the port skew window. Ungated registers are scarce in some columns, so each end takes the unused ungated
+register nearest to it from any chain of the same clock. Within its column a chain runs through one clock branch
+after another, the ungated registers first, each branch up the west half and down the east half, because a shift
+link between two branches needs hold repair wherever their clocks differ. In the run record *Clock gate branches
+balanced at global routing, and scan chains ordered by branch* this took the scan inputs below the hold margin at the
+clock tree stage from 2,920 to 238. The scan ports stand in the RTL, with ``scan_out`` driven low until the flow stitches the chains. In the ``scan_shift`` mode both clocks run at
 100 MHz and ``scan_en`` forces every clock gate on. ``test_mode`` holds every SRAM enable low, so that shifting
 neither clocks random addresses into the macros nor disturbs their contents. The functional mode holds ``scan_en``
 and ``test_mode`` low.
@@ -474,11 +539,19 @@ constants in the RTL rather than registers.
 
 Timing is closed on the routed database by two ECO stages on extracted wires. The first advances the clock of any
 flop that launches setup misses, where its input and its hold paths have time to spare and it lies within 40 um of
-the net above its leaf buffer, by hanging its clock pin on that net; it then repairs slew to 90% of the limit,
+the net above its leaf buffer, by hanging its clock pin on that net. It then repairs slew to 90% of the limit,
 upsizes any buffer still driving a pin above that, and repairs setup (10 ps margin) and hold (10 ps). The second
-repairs hold again to a 5 ps margin on the first round's extracted wires. Both legalize only new and resized cells and
-reroute only the nets whose pins changed. Port registers are not advanced: hung on the long upper nets of a tree,
-their clock pins exceeded the clock slew limit (run record *ECO with clock advance on the r14 routed database*).
+repairs hold again to a 5 ps margin on the first round's extracted wires. Port registers are not advanced, because
+hung on the long upper nets of a tree their clock pins exceeded the clock slew limit (run record *ECO with clock
+advance on the r14 routed database*). With the branches balanced, the clock advance is left with residual skew inside
+one branch. In the run record *The closure run* it moved ``take_hi`` and ``take_entry`` of the update unit, which
+launch the adaptation loop's select from a leaf 75 ps after that of the entry flops they feed.
+
+Both ECO stages legalize only new and resized cells. They reroute the nets whose pins changed and the other signal
+nets on the cells that those nets reach, because a kept wire can leave a pin of a changed cell with no access point
+(DRT-1231 in the closure run, on the SE pin of an accumulator flop whose scan enable net had changed). If the router
+still stops on such a pin, make runs the stage again in a new session with every net of that cell freed, since a
+second detailed routing in the same session starts from the first one's partial state.
 
 The nine macros are kit SRAMs and the block contains no hardened partition, so it has one level, and its flat timing
 is its sign-off timing.
@@ -490,12 +563,26 @@ and fast corners.
 Verification
 ------------
 
-The self-checking testbench ``rate_estimator_tb`` drives the block through its ports alone and checks every result
-beat, saved row, register read and counter against the reference model ``rate_model_pkg``. Monitors on both clocks
+The self-checking testbench ``rate_estimator_tb`` drives the block through its ports and checks every result beat,
+saved row, register read and counter against the reference model ``rate_model_pkg``. Apart from the ports it observes
+only the clock gate cells. Monitors on both clocks
 check the port rules at every edge. A result or save beat must hold until it is taken. No transfer may complete at
 edges 3 to n + 3 of a reset of the port's domain, and every ready and valid output of that domain must be low at
 those edges. Each AXI4-Lite side may hold only one transaction awaiting its response, so a ready that rises over a
 held beat fails.
+
+A check bound into every ICGx1_ASAP7_75t_L cell asserts the clock gating rule of Clocks at the edges that the bench
+can derive from the ports. Every gate named ``u_clock_gate`` must pass edges 3 to n + 2 of each core reset, the
+power-on reset included. The context unit's gate must pass the edge after each commit that changes the model's
+contexts, and the DMA gate must pass every edge that accepts a load beat. A gate that holds back one of these edges
+fails the run with its instance name and the edge. At the other gates, and for the other loads, a missed edge leaves
+a stale stage, entry or row behind, which shows in the results and saves that the model checks.
+
+The check names each gate by its instance path below ``dut``, which the flattened netlist of the mutant runs keeps as
+the cell's name. The bench fails unless every ``clock_gate`` wrapper holds one gate cell and it finds one gate named
+``u_clock_gate`` for each cost pipe plus three, the context unit's gate and the DMA gate. The gate-level runs flatten
+each netlist into plain logic in which no cell or wrapper keeps its name. There the bench finds no gate, prints that
+the gate checks are off, and judges the ports alone.
 
 The model takes CONTROL.ADAPT_DISABLE as it stood at the edge that ends the first cycle of the tile-start copy. The
 bench places that edge 67 cycles before the first edge after the tile start at which ``commit_ready`` is high. It sees
@@ -566,9 +653,9 @@ and a save beat transfer at edge 3 of a core reset, and each of the five AXI4-Li
 configuration reset. With the ports opened two edges late, the first transfers come at edge n + 5, or n + 6 on
 ``cfg_clk``.
 
-Every run passes at commit 07877a8. The figures come from the workload run, and coverage and mutants from
-``signoff run signoff/rate_estimator.toml -j 3 --only lock,design,bench,mutants,coverage`` at that commit, in which
-the twelve runs take 0.27 s of simulation together.
+Every run passes on the RTL of commit 2183a07 with the clock gate checks in the bench. The figures come from the
+workload run, and coverage and mutants from ``signoff run signoff/rate_estimator.toml -j 4 --only
+bench,mutants,coverage`` on that RTL, in which the twelve runs take 0.36 s of simulation together.
 
 ==================================  ============  ==========================================
 Figure                              Result        Target
@@ -580,20 +667,24 @@ Figure                              Result        Target
 Line coverage                       954 of 954    At least 90%
 Branch coverage                     526 of 526    At least 90%
 Mutants caught, all logic           30 of 30      At least 85%
-Mutants caught, control logic       19 of 20      At least 70%
+Mutants caught, control logic       20 of 20      At least 70%
 ==================================  ============  ==========================================
 
 ``refresh_cycles`` was 51 before commit ba58672, with the same RTL. That commit reads the ID register before every
 run, which delays the workload by a few cycles. Because the drivers draw from the run's random stream in every cycle,
 the workload then codes other partitions and modes, and its slowest refresh takes 53 cycles.
 
-The one surviving mutant holds the ``~rst_n`` term of the context unit's clock-gate enable (``unit_enable``) at 0,
-so a core reset does not reach the context registers while the unit is idle. No port can show it. The swap steps are
-clocked while they run, so they still return to idle. The registers that keep their values (the above segment, the
-left column, the superblock column and the first-row flag) are read only by the queries and commits of a tile. After
-a core reset no query is accepted and every commit is discarded until a tile start, which rewrites all of them.
-Of the other mutants drawn, two were set aside by the tool because they change only a RAM's idle pins or show only
-in test mode, and one was proved equivalent.
+No port can show the ``~rst_n`` term of the context unit's clock-gate enable (``unit_enable``). Without it a core
+reset does not reach the context registers while the unit is idle, but no query is accepted and every commit is
+discarded until a tile start, which rewrites all of them. The mutant that holds the term at 0 is caught by the gate
+check, which fails it at edge 3 of the power-on reset in every run. Of the other mutants drawn, three were set aside
+by the tool because they change only a RAM's idle pins or unused reads or show only in test mode, and none was proved
+equivalent.
+
+Each gate check has been seen to fail on a fault planted in a copy of the RTL. Without the ``~rst_n`` term of the
+context unit's enable, every run fails from edge 3 of the power-on reset. Without ``context_block`` in that enable,
+the check fails at the edge after the first block commit that changes the contexts. With ``dma_in_ready`` removed
+from the DMA gate's enable, it fails on the first load beat.
 
 Runs on the netlists are not part of these results.
 
@@ -621,7 +712,29 @@ leaves 43.92 um above them for the north band of at least 40 um.
 
 The flow settings now fix the outline at these values, so a later change of the cell area moves the utilization and
 not the outline. Since commit ec616cc synthesis merges no flop into a decode table, which gives 7,176 flops, and the
-routed design of the run record *Two ECO rounds on the r14 routed database* fills the core to 58.8%.
+routed design of the run record *The closure run* fills the core to 58.2%.
+
+The first estimate of about 50,000 placed cells counted the logic and the flops but few of the cells that the flow
+adds. As placed and routed in *The closure run*, the design has 57,115 cells, and the placed-cell check holds the
+count to 57,000 within 25%:
+
+========================  ======  ======================================================
+Cells                      Count  Added by
+========================  ======  ======================================================
+Logic, with clock gates   38,438  synthesis
+Flops                      7,176  synthesis, swapped to scan flops at the floorplan
+Port buffers                 700  global placement
+Placement repair buffers   3,726  timing-driven global placement
+Other repair buffers         394  resize, clock tree, global routing and ECO repair
+Clock tree cells           1,723  clock tree and the branch balancing
+Hold buffers               4,942  hold repair at the clock tree, global routing and ECO
+Tie cells                     16  synthesis, one for each load from the clock tree stage
+Total                     57,115
+========================  ======  ======================================================
+
+The hold buffers fell from 9,810 in the run record *Two ECO rounds on the r14 routed database* once the scan chains
+were ordered by clock branch. At the clock tree stage the remaining hold endpoints were 785 SRAM inputs, which need
+50 ps of hold, 742 flop data inputs, 238 scan inputs, 40 ports and 34 scan enables.
 
 Cycle budget
 ~~~~~~~~~~~~

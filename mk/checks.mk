@@ -5,7 +5,9 @@ STAGE ?= final
 DB ?= $(BUILD_DIR)/$(STAGE).odb
 NETLIST ?= $(wildcard $(DB:.odb=.v))
 SPEF ?= $(wildcard $(DB:.odb=.spef))
-PLANNED_CELLS ?= 50000
+# Plan the placed size on the design as placed (57,115 cells in r18), since the first estimate of 50,000 left out
+# the tree, port and hold buffers
+PLANNED_CELLS ?= 57000
 TIME_LIMIT ?= 3600
 CELL_MODELS := $(CHECKS_DIR)/cells
 STDCELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell

@@ -1,6 +1,6 @@
 # Placed cells against the planned size
 
-set planned [expr {[info exists ::env(PLANNED_CELLS)] ? $::env(PLANNED_CELLS) : 50000}]
+set planned [expr {[info exists ::env(PLANNED_CELLS)] ? $::env(PLANNED_CELLS) : 57000}]
 set tolerance 0.25
 
 proc stop {message} {
