@@ -1,18 +1,256 @@
 Rate estimator integration notes
 ================================
 
-``rate_estimator`` is a flat hard macro that you place once in each encoder core, between mode decision on its west
-edge, the context DMA engine on its north edge, and the clocks, configuration bus and test access on its south edge.
-These notes list what the surrounding logic must provide. The ports, formats and ordering rules are given in the
-*Rate estimator interface*.
+``rate_estimator`` is a flat ASAP7 hard macro that you place once in each encoder core. It holds about 60,000
+placed cells and nine SRAM macros, runs at 1.0 GHz, and has no hardened block inside. Its west edge faces mode
+decision, its north edge the context DMA engine, and its south edge the clocks, the resets, the configuration bus and
+test access. The ports, formats and ordering rules are given in the *Rate estimator interface*, and the design behind
+them in the *Rate estimator specification*.
+
+Figures from a run name it. r18 is the run of the run record *The closure run*, and the figures that its record does
+not list were measured on its final database and its views.
+
+Placement
+---------
+
+The block is 152.334 um wide and 241.920 um tall, with its origin at the lower left corner. Its core of 148.014 by
+237.600 um sits 2.16 um inside that outline on every side, and the block needs no keep-out around it. Place it in
+R0, the orientation for which the pins and the supply points below are given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 8 8 36
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span along the edge, r18
+   * - West
+     - Query, commit and cost links
+     - 391
+     - M4
+     - y = 62.1 to 214.1 um
+   * - North
+     - DMA load and save
+     - 262
+     - M5
+     - x = 83.5 to 146.1 um
+   * - South
+     - ``clk``, ``cfg_clk``, resets, AXI4-Lite, ``scan_*`` and ``test_mode``
+     - 144
+     - M5
+     - x = 4.0 to 100.1 um
+   * - East
+     - None
+     - 0
+     -
+     -
+
+Every signal pin is a 24 by 84 nm shape on the outline. The LEF gives the exact position of each. The four clock and
+reset pins lie together at x = 99.3 to 100.1 um on the south edge.
+
+The block routes signals and clocks on M1 to M7 and its power grid on M8 and M9. Its abstract obstructs every layer
+from M1 to M9 over the block, so the top can route neither signals nor supply straps across it. Only the
+supply bumps reach the block from above, on its M9 straps. Stop the top's own M8 and M9 grid at the outline.
+
+Power
+-----
+
+The supply pins VDD and VSS are the block's M9 straps, 1.6 um wide and running from y = 2.151 to 239.769 um. There
+are 14 VDD and 15 VSS straps, with a VSS and VDD pair every 10.8 um. Inside, the straps feed an M8 mesh, M5 straps
+over the cells and the macros, and the M1 and M2 followpins.
+
+The limit of 3% static drop on each rail covers the block's grid from micro-bumps on these straps. Sign-off assumes 20
+bumps a rail on a 43.2 by 46.8 um array, one bump a rail for every 2,022 um2 of the block, each with a 16 um pad that
+lands on the M9 strap beneath it. Feed each rail at least this densely, with the bumps at or near these centres:
+
+====  =================================  ==========================================
+Rail  Bump columns, x (um)               Bump rows, y (um)
+====  =================================  ==========================================
+VDD   13.22, 56.42, 99.62, 142.82        15.66, 62.46, 109.26, 156.06, 202.86
+VSS   7.82, 51.02, 94.22, 137.42         39.06, 85.86, 132.66, 179.46, 226.26
+====  =================================  ==========================================
+
+The sign-off power is that of the workload run at TT, 75.6 mW in r18, of which the macros draw 60.0 mW. At that
+power the static drop inside the block was 1.82% on VDD and 1.60% on VSS. The drop in the chip's grid up to
+the bumps adds to it, so the chip's budget must be shared between the two levels. The macro power includes an assumed
+4 mW for each CDF macro and 2 mW for the context macro on top of their typical-only Liberty power, and the bumps are
+an assumed array, so the power and both drops are estimates.
 
 Clocks
 ------
 
-Drive ``cfg_clk`` from a divide-by-two of the same ``clk`` that the block receives, so that every rising edge of
-``cfg_clk`` follows a rising edge of ``clk``. At the block's pins ``cfg_clk`` must arrive 0 to 80 ps after ``clk`` at
-every corner. The block times the paths between the two clocks as single-cycle synchronous paths and has no
-synchronizer between them, so no other source for ``cfg_clk`` is supported. Both clock pins are on the south edge.
+Drive ``clk`` at 1.0 GHz and ``cfg_clk`` at 500 MHz from a divide-by-two of the same ``clk``, so that every rising
+edge of ``cfg_clk`` follows a rising edge of ``clk``. At the block's pins ``cfg_clk`` must arrive 0 to 80 ps after
+``clk`` at every corner. The block times the paths between the two clocks as single-cycle synchronous paths and has no
+synchronizer between them, so no other source for ``cfg_clk`` is supported. Every mode's constraints state the window
+as a source latency of 0 ps early and 80 ps late on ``cfg_clk``.
+
+Each clock enters one pin and reaches its registers through the block's own tree. The table gives the insertion
+delay from the pin to the register clock pins, measured on the final database of r18 with an ideal edge at the pin
+and no on-chip variation. The SRAM clock pins are leaves of the ``clk`` register tree and are listed apart.
+
+===========  ======  ========================  ===========  ==================
+Clock        Corner  Flops, least to greatest  Flops, mean  SRAM clock pins
+===========  ======  ========================  ===========  ==================
+``clk``      SS      316.2 to 373.9 ps         345.7 ps     255.2 to 310.1 ps
+``clk``      FF      203.3 to 245.8 ps         218.6 ps     155.0 to 199.5 ps
+``cfg_clk``  SS      418.3 to 420.8 ps         419.3 ps
+``cfg_clk``  FF      243.2 to 245.4 ps         244.1 ps
+===========  ======  ========================  ===========  ==================
+
+The timing models carry the earliest and latest arrival over all these pins as ``min_clock_tree_path`` and
+``max_clock_tree_path``. In r18 these were 251.4 and 373.9 ps for ``clk`` at SS, 152.7 and 245.8 ps at FF, and
+410.0 and 420.8 ps for ``cfg_clk`` at SS, 239.3 and 245.4 ps at FF. Balance the top's tree so that the registers
+that face the block are clocked at about the block's mean, because the port budgets below count from that arrival.
+The ``clk`` pin loads the top's tree with 16.2 fF at SS and 16.7 fF at FF, and the ``cfg_clk`` pin with 1.1 fF, in
+r18.
+
+Port timing
+-----------
+
+The budgets give the time that the logic outside the block may use, counted from the mean clock arrival at the
+block's port registers. The input delay is the time from the clock edge to the input pin, and the output delay is the
+time that the outside needs from the output pin to the next edge. Minimum delays are 0, so the outside may launch and
+capture at the block's mean clock arrival. The input capacitance is that of the timing models in r18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 14 14 10 26
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Edge
+     - Input capacitance
+   * - ``query_*``, ``commit_*``
+     - clk
+     - 400 ps
+     - 400 ps
+     - west
+     - 0.68 to 1.62 fF
+   * - ``cost_*``
+     - clk
+     - 450 ps
+     - 450 ps
+     - west
+     - 0.75 to 0.83 fF
+   * - ``dma_*``
+     - clk
+     - 550 ps
+     - 550 ps
+     - north
+     - 0.69 to 0.98 fF
+   * - ``axil_*``
+     - cfg_clk
+     - 1.0 ns
+     - 1.0 ns
+     - south
+     - 0.74 to 2.61 fF
+   * - ``rst_n``, ``cfg_rst_n``
+     - own clock
+     - 400 ps, 800 ps
+     -
+     - south
+     - 0.71 to 0.79 fF
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - clk
+     - 400 ps
+     - 400 ps
+     - south
+     - 0.69 to 0.88 fF
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - cfg_clk
+     - 800 ps
+     - 800 ps
+     - south
+     - 0.82 to 0.89 fF
+
+Every data port is registered inside the block, behind a buffer placed at its pin, and no combinational path runs
+from an input to an output. Sign-off assumes that a BUFx2_ASAP7_75t_L drives every input, the clock pins included,
+and that every output drives 4 fF. The reset budgets are 40% of their clock's period. In the functional mode the scan
+ports are timed at the same 40%, while ``scan_en`` and ``test_mode`` are held low. The 88 input bits that the block
+does not read and the four output bits that it holds constant follow from the interface's formats, and they carry no
+timing.
+
+Timing at the top
+-----------------
+
+The two Liberty models contain these arcs, all against the port's clock from the table above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins
+     - Arcs
+   * - Every input that the block reads, 257 bits
+     - ``setup_rising`` and ``hold_rising``, single values
+   * - Every output that the block drives from a register, 444 bits
+     - ``rising_edge`` (clock to output), tables over the load from 1.44 to 92.16 fF
+   * - ``clk``, ``cfg_clk``
+     - ``min_clock_tree_path`` and ``max_clock_tree_path``
+   * - ``scan_en``, ``test_mode``, unread and constant bits
+     - None
+   * - VDD, VSS
+     - None. The netlist has no supply ports
+
+Use the SS model for setup. The FF model holds the fast corner's delays, but OpenSTA's ``write_timing_model`` keeps
+only the latest path from a clock pin to each output, so its clock-to-output is later than the earliest arrival. An
+output behind a single register is 6 to 14 ps late in the model. The ten ready and valid outputs are each reached
+from their own register and from the reset leaf that gates them, and the model keeps the later path, as the table
+shows for r18 at FF with 1.44 fF on the pin.
+
+=================  ================  ================
+Output             FF model          Earliest at FF
+=================  ================  ================
+``query_ready``    425.7 ps          282.5 ps
+``commit_ready``   431.3 ps          303.9 ps
+``cost_valid``     468.6 ps          298.7 ps
+``dma_in_ready``   421.0 ps          302.1 ps
+``dma_out_valid``  423.0 ps          340.8 ps
+``axil_awready``   371.4 ps          356.0 ps
+``axil_wready``    380.3 ps          366.5 ps
+``axil_arready``   404.5 ps          352.5 ps
+``axil_bvalid``    377.1 ps          356.8 ps
+``axil_rvalid``    392.4 ps          366.9 ps
+=================  ================  ================
+
+A hold check at the top with the FF model is therefore optimistic by up to 170 ps. Sign hold at the top with flat
+timing on the block's netlist and SPEF, and use the FF model only for placement and early timing.
+
+In flat timing, hold inside a hardened block has read 4 to 6 ps worse than in the block alone, and the block keeps
+about that margin. In r18 the flow's own timing on the extracted parasitics gave a worst hold slack of +7.1 ps at FF
+and +15.7 ps at SS, after hold repair on the extracted wires with margins of 10 ps and then 5 ps, and a worst setup
+slack of +9.8 ps at SS. A hold miss inside the block in flat timing is repaired by an ECO on the block's database,
+not at the top.
+
+The models carry no on-chip variation, because ``write_timing_model`` sets the constraints' derates aside. Apply the
+top's own, which for the block's sign-off is 5% on cells and nets. The SRAM macros have only a typical timing view and
+are derated by a further 10% in the block's constraints. No port path and no clock path to a register passes through
+an SRAM, so the models do not depend on those views. The slack of paths that start or end at an SRAM does, and it is
+an estimate.
+
+Tiles
+-----
+
+Run each tile in this order:
+
+#. Load the tile's starting CDFs, 256 beats, with ``dma_in_first`` on beat 0.
+#. Send a tile start on the commit link. It may be sent while the load is still running, and it waits for the load.
+   Write CONTROL for the tile before you send the tile start or before the load's last beat, whichever comes later.
+   The block samples CONTROL.ADAPT_DISABLE when the tile-start copy begins, which is after both.
+#. For each superblock, send queries and commits, then a superblock end with the next superblock column and the
+   ``new_row`` flag.
+#. Send a tile end, and take the save in full, 256 beats with ``dma_out_first`` on beat 0.
+
+Every tile needs its own load, also when the tiles of one frame start from the same CDFs. After a tile end the
+tile-start copy holds that tile's final CDFs, and the block holds off the next tile start until a new load has
+completed. A new load is accepted only after the last save beat has been taken, so the DMA engine must drain the
+save first. Keep the save of the tile whose CDFs AV1 carries into the next frame (the tile that
+``context_update_tile_id`` names). The other saves can be discarded.
 
 Resets
 ------
@@ -35,95 +273,70 @@ After a core reset (``rst_n``):
 
 A configuration reset (``cfg_rst_n``) drops an AXI4-Lite transaction in progress without a response. Reset the
 AXI4-Lite master at the same time, or assert ``cfg_rst_n`` only while no transaction is outstanding. Write CONTROL
-again before the next tile if it should not be 0 (see Tiles).
-
-Tiles
------
-
-Run each tile in this order:
-
-#. Load the tile's starting CDFs, 256 beats, with ``dma_in_first`` on beat 0.
-#. Send a tile start on the commit link. It may be sent while the load is still running, and it waits for the load.
-   Write CONTROL for the tile before you send the tile start or before the load's last beat, whichever comes later.
-   The block samples CONTROL.ADAPT_DISABLE when the tile-start copy begins, which is after both.
-#. For each superblock, send queries and commits, then a superblock end with the next superblock column and the
-   ``new_row`` flag.
-#. Send a tile end, and take the save in full, 256 beats with ``dma_out_first`` on beat 0.
-
-Every tile needs its own load, also when the tiles of one frame start from the same CDFs. After a tile end the
-tile-start copy holds that tile's final CDFs, and the block holds off the next tile start until a new load has
-completed. A new load is accepted only after the last save beat has been taken, so the DMA engine must drain the
-save first. Keep the save of the tile whose CDFs AV1 carries into the next frame (the tile that
-``context_update_tile_id`` names). The other saves can be discarded.
-
-Port timing
------------
-
-The budgets give the time that the logic outside the block may use, counted from the mean clock arrival at the
-block's port registers. The input delay is the time from the clock edge to the input pin, and the output delay is
-the time that the outside needs from the output pin to the next edge. Minimum delays are 0.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 32 12 20 20 16
-
-   * - Ports
-     - Clock
-     - Input delay
-     - Output delay
-     - Edge
-   * - ``query_*``, ``commit_*``
-     - clk
-     - 400 ps
-     - 400 ps
-     - west
-   * - ``cost_*``
-     - clk
-     - 450 ps
-     - 450 ps
-     - west
-   * - ``dma_*``
-     - clk
-     - 550 ps
-     - 550 ps
-     - north
-   * - ``axil_*``
-     - cfg_clk
-     - 1.0 ns
-     - 1.0 ns
-     - south
-   * - ``rst_n``, ``cfg_rst_n``
-     - own clock
-     - 400 ps, 800 ps
-     -
-     - south
-   * - ``scan_*``, ``test_mode``
-     - shift clock
-     - 4.0 ns
-     - 4.0 ns
-     - south
-
-The models assume that a BUFx2_ASAP7_75t_L drives every input, the clock pins included, and that every output
-drives 4 fF. Every data port is registered inside the block, behind a buffer placed at its pin. The reset budgets are
-40% of their clock's period, and the test budgets 40% of the 10 ns shift period.
+again before the next tile if it should not be 0.
 
 Test
 ----
 
-Tie ``scan_en`` and ``test_mode`` low in functional operation. For scan shift, run both clocks at 100 MHz with
-``scan_en`` and ``test_mode`` high. The sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, and the
-``cfg_clk`` registers are on a chain of their own. ``test_mode`` holds the SRAM macros idle, so their contents
-survive a shift. The macros have no built-in self-test.
+Tie ``scan_en`` and ``test_mode`` low in functional operation. For scan shift, run both clocks at 100 MHz from one
+source, with ``cfg_clk`` in the same 0 to 80 ps window after ``clk``, and hold ``scan_en`` and ``test_mode`` high.
+``scan_en`` turns every clock gate on, and ``test_mode`` holds the SRAM macros idle, so their contents survive a
+shift. The shift budgets are 4.0 ns on every port, 40% of the 10 ns period. The block is constrained for shift and for
+functional operation only, and the macros have no built-in self-test.
 
-Power
------
+The sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` through 7,176 scan flops. The flops pass the chain on
+from their inverted output, so a chain with an odd number of flops inverts. The lengths are those of r18.
 
-The supply pins are on M9. Inside its outline the block uses M1 to M7 for signals and clocks and M8 and M9 for its
-power grid. The block's limit of 3% static drop on each rail covers its own grid from the micro-bump pads that the
-specification assumes on its M9 straps (Power and IR drop). Feed each rail at least that densely. The drop in the
-chip's grid up to those pads adds to it, so budget it separately at the chip level.
+=============================  =========  =========  ==========
+Chains                         Clock      Flops      Inverting
+=============================  =========  =========  ==========
+0, 10                          clk        471        yes
+1 to 4, 6, 7, 11               clk        475        yes
+5, 13                          clk        474        no
+8, 9, 12                       clk        472        no
+14                             clk        476        no
+15                             cfg_clk    69         yes
+=============================  =========  =========  ==========
 
 Hand-off views
 --------------
 
-The block is handed over as GDS, LEF, netlist, Liberty models at SS and FF, SPEF and SDC.
+``make views`` writes every view from the final database into ``build/flow/views``. Each names the block: the LEF
+macro and the Liberty cell are ``rate_estimator``, and the libraries are ``rate_estimator_ss`` and
+``rate_estimator_ff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - View
+     - File
+     - How it is written
+   * - Layout
+     - ``rate_estimator.gds``
+     - Streamed from the final DEF by KLayout with the kit's cell layouts. The kit has no layout for the SRAM
+       macros, so ``fakeram7_64x256`` and ``fakeram7_128x64`` are empty cells in it
+   * - Abstract
+     - ``rate_estimator.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, which obstructs each layer that the block uses over the whole
+       outline
+   * - Timing models
+     - ``rate_estimator_ss.lib``, ``rate_estimator_ff.lib``
+     - ``write_timing_model`` on the extracted final database, in one session for each corner with only that
+       corner's libraries loaded. With both loaded, the fast model takes the slow clock-to-output. The functional
+       constraints are read without ``set_driving_cell``, which would add the driver's delay to every arc, and with
+       no source latency on ``cfg_clk``, so that the top times the divider itself
+   * - Netlist
+     - ``rate_estimator.v``
+     - ``write_verilog`` without the filler and tap cells
+   * - Parasitics
+     - ``rate_estimator.spef``
+     - Extracted from the final database with the platform's rules, one file for both corners
+   * - Constraints
+     - ``rate_estimator_func.sdc``, ``rate_estimator_scan_shift.sdc``
+     - ``write_sdc`` after each mode's constraints are read on the final database with its parasitics, as sign-off
+       applies them. The port delays refer to the block's register nearest the mean clock arrival
+
+The abstract and both timing models are also committed in ``views/``, each headed by a comment that names
+``make views`` as its generator. After a run that changes them, ``make views-commit`` copies the built files there.
+Every whole sign-off run checks that the committed files equal the ones just built.
