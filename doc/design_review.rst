@@ -71,8 +71,8 @@ change to the architecture is checked in the same way.
      - The cell limit of 100,000 is twice the specified 50,000, so synthesis may hold up to 150,000 cells and pass.
      - Serious as raised
      - Not changed. The limit is a ceiling on synthesis, set at twice the estimate because synthesis settings alone
-       move the count by half. The figure of about 50,000 placed cells is held by the rule that sets ``COST_PIPES``
-       and by the placed-cell count that each run reports.
+       move the count by half. The placed size is held by the rule that sets ``COST_PIPES`` and by the placed-cell
+       check, which since *The closure run* plans 57,000 cells (the design as placed, 57,115) within 25%.
      - size, first synthesis record in runs/
    * - R8
      - The flop and cell estimates were too low. The result queue, the partial sums and the hold buffers on macro
