@@ -330,10 +330,10 @@ clock pins are leaves of the register tree, beside the logic that they serve, an
 A gate must pass every edge of ``clk`` at which a register behind it would load a value other than the one it holds.
 The gates named ``u_clock_gate``, one in each cost pipe, the update unit, the context unit and the accumulator, stand
 in front of registers that are reset. Each of them must also pass every edge at which its unit's reset leaf is low,
-which are edges 3 to n + 2 of a core reset (see Resets), whatever those registers hold. Each enable is a registered or early-decoded condition that the unit has work in the next
-cycle, ORed with the inverted reset leaf where the unit has reset registers. An enable may also pass edges that load
-nothing, such as those at which ``dma_in_ready`` is high and no beat is offered. The table gives, for each gate, the
-edges that it must pass.
+which are edges 3 to n + 2 of a core reset (see Resets), whatever those registers hold. Each enable is a registered
+or early-decoded condition that the unit has work in the next cycle, ORed with the inverted reset leaf where the unit
+has reset registers. An enable may also pass edges that load nothing, such as those at which ``dma_in_ready`` is high
+and no beat is offered. The table gives, for each gate, the edges that it must pass.
 
 .. list-table::
    :header-rows: 1
@@ -563,26 +563,12 @@ and fast corners.
 Verification
 ------------
 
-The self-checking testbench ``rate_estimator_tb`` drives the block through its ports and checks every result beat,
-saved row, register read and counter against the reference model ``rate_model_pkg``. Apart from the ports it observes
-only the clock gate cells. Monitors on both clocks
+The self-checking testbench ``rate_estimator_tb`` drives the block through its ports alone and checks every result
+beat, saved row, register read and counter against the reference model ``rate_model_pkg``. Monitors on both clocks
 check the port rules at every edge. A result or save beat must hold until it is taken. No transfer may complete at
 edges 3 to n + 3 of a reset of the port's domain, and every ready and valid output of that domain must be low at
 those edges. Each AXI4-Lite side may hold only one transaction awaiting its response, so a ready that rises over a
 held beat fails.
-
-A check bound into every ICGx1_ASAP7_75t_L cell asserts the clock gating rule of Clocks at the edges that the bench
-can derive from the ports. Every gate named ``u_clock_gate`` must pass edges 3 to n + 2 of each core reset, the
-power-on reset included. The context unit's gate must pass the edge after each commit that changes the model's
-contexts, and the DMA gate must pass every edge that accepts a load beat. A gate that holds back one of these edges
-fails the run with its instance name and the edge. At the other gates, and for the other loads, a missed edge leaves
-a stale stage, entry or row behind, which shows in the results and saves that the model checks.
-
-The check names each gate by its instance path below ``dut``, which the flattened netlist of the mutant runs keeps as
-the cell's name. The bench fails unless every ``clock_gate`` wrapper holds one gate cell and it finds one gate named
-``u_clock_gate`` for each cost pipe plus three, the context unit's gate and the DMA gate. The gate-level runs flatten
-each netlist into plain logic in which no cell or wrapper keeps its name. There the bench finds no gate, prints that
-the gate checks are off, and judges the ports alone.
 
 The model takes CONTROL.ADAPT_DISABLE as it stood at the edge that ends the first cycle of the tile-start copy. The
 bench places that edge 67 cycles before the first edge after the tile start at which ``commit_ready`` is high. It sees
@@ -653,9 +639,8 @@ and a save beat transfer at edge 3 of a core reset, and each of the five AXI4-Li
 configuration reset. With the ports opened two edges late, the first transfers come at edge n + 5, or n + 6 on
 ``cfg_clk``.
 
-Every run passes on the RTL of commit 2183a07 with the clock gate checks in the bench. The figures come from the
-workload run, and coverage and mutants from ``signoff run signoff/rate_estimator.toml -j 4 --only
-bench,mutants,coverage`` on that RTL, in which the twelve runs take 0.36 s of simulation together.
+Every run passes on the RTL of commit 2183a07. The figures come from the workload run, and coverage and mutants from
+the whole sign-off of the run record *The closure run*.
 
 ==================================  ============  ==========================================
 Figure                              Result        Target
@@ -667,24 +652,23 @@ Figure                              Result        Target
 Line coverage                       954 of 954    At least 90%
 Branch coverage                     526 of 526    At least 90%
 Mutants caught, all logic           30 of 30      At least 85%
-Mutants caught, control logic       20 of 20      At least 70%
+Mutants caught, control logic       19 of 20      At least 70%
 ==================================  ============  ==========================================
 
 ``refresh_cycles`` was 51 before commit ba58672, with the same RTL. That commit reads the ID register before every
 run, which delays the workload by a few cycles. Because the drivers draw from the run's random stream in every cycle,
 the workload then codes other partitions and modes, and its slowest refresh takes 53 cycles.
 
-No port can show the ``~rst_n`` term of the context unit's clock-gate enable (``unit_enable``). Without it a core
-reset does not reach the context registers while the unit is idle, but no query is accepted and every commit is
-discarded until a tile start, which rewrites all of them. The mutant that holds the term at 0 is caught by the gate
-check, which fails it at edge 3 of the power-on reset in every run. Of the other mutants drawn, three were set aside
-by the tool because they change only a RAM's idle pins or unused reads or show only in test mode, and none was proved
-equivalent.
-
-Each gate check has been seen to fail on a fault planted in a copy of the RTL. Without the ``~rst_n`` term of the
-context unit's enable, every run fails from edge 3 of the power-on reset. Without ``context_block`` in that enable,
-the check fails at the edge after the first block commit that changes the contexts. With ``dma_in_ready`` removed
-from the DMA gate's enable, it fails on the first load beat.
+The one surviving mutant holds the ``~rst_n`` term of the context unit's clock-gate enable (``unit_enable``) at 0,
+so a core reset does not reach the context registers while the unit is idle. This breaks the clock gating rule of
+Clocks, but no port can show it. The swap steps are clocked while they run, so they still return to idle. The
+registers that keep their values (the above segment, the left column, the superblock column and the first-row flag)
+are read only by the queries and commits of a tile. After a core reset no query is accepted and every commit is
+discarded until a tile start, which rewrites all of them. A check bound into the clock gate cells, which asserts the
+rule at the reset edges, catches the mutant at edge 3 of the power-on reset, as a run outside the sign-off showed.
+The bench does not carry that check, because a sign-off bench must not reach inside the design, so the mutant stays
+listed as a survivor. The tool set aside the other mutants that change only a RAM's idle pins or an unused read, or
+show only in test mode, and proved none equivalent.
 
 Runs on the netlists are not part of these results.
 
