@@ -122,6 +122,14 @@ total                        57115
 
 Against r16: 61,870 cells with 9,810 hold buffers.
 
+Recorded figures
+----------------
+
+``signoff run signoff/rate_estimator.toml --record -j 4 --out build/signoff-record`` on the same database (10:35 to
+11:00 UTC) wrote ``runs/signoff.csv`` and ended ``SIGNOFF PASS rate_estimator: 28 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, record``. ``record`` is not judged in the run that records, ``lock`` is not
+applicable in a clone outside the project folder, and no view was listed under ``[[rebuilt]]`` at this commit.
+
 What followed
 -------------
 
