@@ -138,6 +138,15 @@ sources.VSS = [
   ["M9", 137.42, 219.86], ["M9", 137.42, 223.06], ["M9", 137.42, 226.26], ["M9", 137.42, 229.46], ["M9", 137.42, 232.66],
 ]
 
+# The committed abstract and timing models, as make views builds them from the final database
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/views/*.lib"
+
 # Faults for the own checks
 [[fault]]
 name = "scan_enable_low"
