@@ -190,3 +190,13 @@ A routed run gives the final stage's timing instead, with extracted parasitics a
      - 0 router, 0 judged deck markers
      - 7,542
      - 57,115 (45,944 logic)
+   * - r19-release
+     - df98a62 (layout), d947245 (sign-off)
+     - whole sign-off and the release run, from clean checkouts: SIGNOFF PASS
+     - +19.6
+     - 0
+     - +6.7
+     - 0
+     - 0 router, 0 judged deck markers
+     - 7,542
+     - 57,115 (45,944 logic)
