@@ -10,7 +10,7 @@ LOGS := $(BUILD_DIR)/logs
 PLACED := $(BUILD_DIR)/6_place_detail.odb
 
 .PHONY: synth floorplan power place-global resize place timing congestion ci-flow check-layout early picture ci \
-	ci-function ci-layout layout-picture clean-flow
+	ci-function ci-function-eco1 ci-layout layout-picture clean-flow
 
 # Flow stages, each with its checkpoint
 synth: $(BUILD_DIR)/1_synth.v
@@ -75,10 +75,15 @@ SIGNOFF_CORES ?= 4
 CI_DIR := build/ci
 
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	$(MAKE) --no-print-directory -j3 ci-function ci-function-eco1 ci-layout
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
+
+# The same checks on the patched RTL of ECO 1
+ci-function-eco1: eco1-rtl
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
+	  --out $(CI_DIR)/function-eco1
 
 ci-layout: ci-flow early
 
@@ -88,6 +93,7 @@ clean-flow:
 include mk/checks.mk
 include mk/signoff.mk
 include mk/backend.mk
+include mk/eco1.mk
 
 # The stamp of a source file (flow/settings.mk)
 $(STAMPS)/%.md5: FORCE
