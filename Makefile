@@ -94,6 +94,7 @@ include mk/checks.mk
 include mk/signoff.mk
 include mk/backend.mk
 include mk/eco1.mk
+include mk/model_arrival.mk
 
 # The stamp of a source file (flow/settings.mk)
 $(STAMPS)/%.md5: FORCE

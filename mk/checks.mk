@@ -1,6 +1,7 @@
 # Own sign-off checks
 
 CHECKS_DIR := build/checks
+DESIGN_JSON := design.json
 STAGE ?= final
 DB ?= $(BUILD_DIR)/$(STAGE).odb
 NETLIST ?= $(wildcard $(DB:.odb=.v))
@@ -37,12 +38,13 @@ $(CELL_MODELS)/done:
 
 # Scan shift through every chain of the netlist
 check-scan: $(CELL_MODELS)/done
-	NETLIST=$(NETLIST) DB=$(DB) CHECKS_DIR=$(CHECKS_DIR) timeout $(TIME_LIMIT) $(OPENROAD) scripts/scan_shift_sim.tcl 2>&1 \
-	  | tee $(CHECKS_DIR)/scan_shift_$(STAGE).log
+	NETLIST=$(NETLIST) DB=$(DB) CHECKS_DIR=$(CHECKS_DIR) DESIGN_JSON=$(DESIGN_JSON) timeout $(TIME_LIMIT) \
+	  $(OPENROAD) scripts/scan_shift_sim.tcl 2>&1 | tee $(CHECKS_DIR)/scan_shift_$(STAGE).log
 
 # Control outputs known after reset, in the RTL
 check-four-state: $(CELL_MODELS)/done
-	CHECKS_DIR=$(CHECKS_DIR) timeout $(TIME_LIMIT) tclsh scripts/four_state_sim.tcl 2>&1 | tee $(CHECKS_DIR)/four_state.log
+	CHECKS_DIR=$(CHECKS_DIR) DESIGN_JSON=$(DESIGN_JSON) timeout $(TIME_LIMIT) tclsh scripts/four_state_sim.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/four_state.log
 
 # Setup and hold slack of the one-cycle loops at SS and FF
 check-loops:
@@ -59,4 +61,5 @@ check-cells:
 # Floorplan, pin, Vt, scan and routing-layer targets on any stage
 check-floorplan:
 	@mkdir -p $(CHECKS_DIR)
-	STAGE=$(STAGE) timeout $(TIME_LIMIT) $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(CHECKS_DIR)/check_layout_$(STAGE).log
+	BUILD_DIR=$(patsubst %/,%,$(dir $(DB))) STAGE=$(basename $(notdir $(DB))) timeout $(TIME_LIMIT) \
+	  $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(CHECKS_DIR)/check_layout_$(STAGE).log

@@ -37,7 +37,7 @@ ECO1_COMMON := $(call src,flow/route_eco.tcl flow/stage_report.tcl flow/clock_br
 
 .PHONY: eco1 eco1-edit eco1-final eco1-views eco1-views-commit
 
-eco1: $(ECO1_FINAL) $(ECO1_GDS) eco1-views
+eco1: $(ECO1_DIR)/1_synth.v $(ECO1_FINAL) $(ECO1_GDS) eco1-views
 eco1-edit: $(ECO1_EDIT)
 eco1-final: $(ECO1_FINAL)
 
@@ -93,9 +93,11 @@ $(ECO1_VIEWS_DIR)/$(DESIGN).lef: $(ECO1_FINAL) $(call src,flow/abstract.tcl flow
 	BUILD_DIR=$(ECO1_DIR) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(ECO1_LOGS)/abstract.log
 	sed -i '1i # $(DESIGN) abstract, $(ECO1_NOTE)' $@
 
-$(ECO1_VIEWS_DIR)/$(DESIGN)_%.lib: $(ECO1_FINAL) $(ECO1_DIR)/final.spef $(call src,flow/timing_model.tcl flow/settings.tcl constraints/func.sdc)
+# The timing models take the port loads off before reading the parasitics, because the release's models count the
+# 4 fF load twice (about 5 ps at FF)
+$(ECO1_VIEWS_DIR)/$(DESIGN)_%.lib: $(ECO1_FINAL) $(ECO1_DIR)/final.spef $(call src,eco/eco1/timing_model.tcl flow/settings.tcl constraints/func.sdc)
 	@mkdir -p $(ECO1_VIEWS_DIR)
-	BUILD_DIR=$(ECO1_DIR) VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(ECO1_LOGS)/timing_model_$*.log
+	BUILD_DIR=$(ECO1_DIR) VIEW_CORNER=$* $(OPENROAD) eco/eco1/timing_model.tcl 2>&1 | tee $(ECO1_LOGS)/timing_model_$*.log
 	sed -i '1i /* $(DESIGN) timing model at $(subst ff,FF,$(subst ss,SS,$*)), $(ECO1_NOTE) */' $@
 
 # Copy the built abstract and timing models into views_eco1/, where they are committed and sign-off compares them
@@ -117,3 +119,14 @@ eco1-corners: $(ECO1_FINAL) $(ECO1_DIR)/final.spef $(call src,eco/eco1/corners.t
 	    2>&1 | tee $(ECO1_CORNERS)/eco1_$$mode.log || exit 1; \
 	done
 	$(PYTHON) eco/eco1/moved.py $(ECO1_CORNERS) | tee $(ECO1_CORNERS)/moved.txt
+
+# Own checks on the ECO's final database, and its FF model against the routed arrivals
+ECO1_CHECKS := DB=$(ECO1_FINAL) CHECKS_DIR=$(ECO1_DIR)/checks DESIGN_JSON=eco/eco1/design.json STAGE=final
+.PHONY: eco1-own-checks
+eco1-own-checks: eco1-rtl
+	@failed=""; \
+	$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS) || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory check-model-arrival $(ECO1_CHECKS) MODEL=$(ECO1_VIEWS_DIR)/$(DESIGN)_ff.lib \
+	  || failed="$$failed check-model-arrival"; \
+	if [ -n "$$failed" ]; then echo "ECO 1 OWN CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "ECO 1 OWN CHECKS PASSED"

@@ -11,7 +11,11 @@ proc stop {message} {
 }
 
 # Collect the RTL, the macro models and the clock gate cell
-set design [json::json2dict [read [open design.json]]]
+set design_file [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+if {![file exists $design_file]} {
+  stop "no design file $design_file"
+}
+set design [json::json2dict [read [open $design_file]]]
 set sources {}
 foreach file [dict get $design files] {
   if {![file exists $file]} {
@@ -31,7 +35,7 @@ if {[llength $cells] != 1} {
   stop "no LVT sequential cell models in $cell_models"
 }
 lappend sources {*}$cells tb/four_state_tb.sv
-puts "Compiling [llength [dict get $design files]] RTL files in Icarus"
+puts "Compiling [llength [dict get $design files]] RTL files of $design_file in Icarus"
 
 # Build the driver. Icarus names any construct that it cannot read.
 set image $checks_dir/four_state.vvp

@@ -142,7 +142,11 @@ if {[llength $scan_flops] == 0} {
 }
 
 # Find each reset pipeline's first register, the flop that samples the reset pin
-set design_json [json::json2dict [read [open design.json]]]
+set design_file [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+if {![file exists $design_file]} {
+  stop "no design file $design_file"
+}
+set design_json [json::json2dict [read [open $design_file]]]
 set reset_ports [list [dict get $design_json reset port]]
 foreach reset [dict get $design_json more_resets] {
   lappend reset_ports [dict get $reset port]

@@ -20,6 +20,33 @@ sdc = ["constraints/func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
+# The final database of release 1.0 is the start. Pins, their order, the outline, the placement and the clock tree
+# stay. The ECO adds an AND gate at the input of each of the ten ready and valid registers and two buffers on the
+# core's middle reset stage, and removes the ten AND gates of the top module that closed the ports with a reset leaf.
+[frozen]
+start = "build/flow/final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_1218_", "_1219_", "_1222_", "_1225_", "_1226_", "_1227_", "_1230_", "_1231_", "_1234_", "_1236_"]
+reason = "the ten port gates of release 1.0, which ECO 1 removes; the added cells (eco1_*) and fillers move no cell"
+
+# Figures of the ECO, planned from the edit: twelve cells added, ten removed, none moved, and the nets on the cells
+# that the changed nets reach rerouted (250 in the edit), with room for the router's neighbours
+[[goal]]
+figure = "cells_added"
+max = 12
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
+
 # The kit ships no simulation model for either macro
 [[macro]]
 name = "fakeram7_64x256"
@@ -148,3 +175,51 @@ built = "build/eco1/views/*.lef"
 [[rebuilt]]
 committed = "views_eco1/*.lib"
 built = "build/eco1/views/*.lib"
+
+# Faults for the own checks, on the ECO's files
+[[fault]]
+name = "scan_enable_low"
+build = "tclsh tests/cases/faults/scan_enable_low.tcl build/eco1/final.v"
+command = "make check-scan DB=build/eco1/final.odb CHECKS_DIR=build/eco1/checks DESIGN_JSON=eco/eco1/design.json STAGE=final"
+says = "SCAN SHIFT FAILED"
+needs = ["build/eco1/final.v"]
+
+[[fault]]
+patch = "tests/cases/faults/commit_hold_reset.patch"
+build = "make eco1-rtl"
+command = "make check-four-state DB=build/eco1/final.odb CHECKS_DIR=build/eco1/checks DESIGN_JSON=eco/eco1/design.json STAGE=final"
+says = "FOUR STATE FAILED"
+
+[[fault]]
+patch = "tests/cases/faults/loop_period_cut.patch"
+command = "make check-loops DB=build/eco1/final.odb CHECKS_DIR=build/eco1/checks DESIGN_JSON=eco/eco1/design.json STAGE=final"
+says = "LOOP SLACK FAILED"
+needs = ["build/eco1/final.odb", "build/eco1/final.spef"]
+
+[[fault]]
+name = "halve_cells"
+build = "DB=build/eco1/final.odb openroad -no_splash -exit tests/cases/faults/halve_cells.tcl"
+command = "make check-cells DB=build/eco1/final.odb CHECKS_DIR=build/eco1/checks DESIGN_JSON=eco/eco1/design.json STAGE=final"
+says = "PLACED CELLS FAILED"
+needs = ["build/eco1/final.odb"]
+
+[[fault]]
+name = "hardened_block"
+build = "DB=build/eco1/final.odb openroad -no_splash -exit tests/cases/faults/hardened_block.tcl"
+command = "make check-cells DB=build/eco1/final.odb CHECKS_DIR=build/eco1/checks DESIGN_JSON=eco/eco1/design.json STAGE=final"
+says = "need flat timing across the levels"
+needs = ["build/eco1/final.odb"]
+
+[[fault]]
+name = "slvt_share"
+build = "DB=build/eco1/final.odb openroad -no_splash -exit tests/cases/faults/slvt_share.tcl"
+command = "make check-floorplan DB=build/eco1/final.odb CHECKS_DIR=build/eco1/checks DESIGN_JSON=eco/eco1/design.json STAGE=final"
+says = "more than 32%"
+needs = ["build/eco1/final.odb"]
+
+[[fault]]
+name = "release_model"
+build = "cp views/rate_estimator_ff.lib build/eco1/views/rate_estimator_ff.lib"
+command = "make check-model-arrival DB=build/eco1/final.odb CHECKS_DIR=build/eco1/checks MODEL=build/eco1/views/rate_estimator_ff.lib"
+says = "MODEL ARRIVAL FAILED"
+needs = ["build/eco1/final.odb", "build/eco1/final.spef", "build/eco1/views/rate_estimator_ff.lib"]

@@ -181,7 +181,16 @@ proc from_register {net register} {
   return 0
 }
 
-# Remove the port gates, handing their loads to the register side
+# Return the net behind any buffers that drive a net
+proc behind_buffers {net} {
+  while {[set iterm [driver $net]] ne "" && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+    set net [[[$iterm getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# Remove the port gates, handing their loads to the output of the register's own inverter. A net further on can
+# carry the unit's other loads (19 on commit_ready's), which spread the port's early and late arrivals apart.
 set reset_nets {}
 foreach {port flop domain} $ports {
   set gate [port_gate $port]
@@ -199,6 +208,7 @@ foreach {port flop domain} $ports {
   if {$unit_net eq "" || $reset_net eq ""} {
     error "cannot tell the register side of [$gate getName] at $port"
   }
+  set unit_net [behind_buffers $unit_net]
   set out_net [[$gate findITerm Y] getNet]
   set keep [$out_net isDoNotTouch]
   $out_net setDoNotTouch 0
