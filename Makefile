@@ -95,6 +95,7 @@ include mk/signoff.mk
 include mk/backend.mk
 include mk/eco1.mk
 include mk/model_arrival.mk
+include mk/formal.mk
 
 # The stamp of a source file (flow/settings.mk)
 $(STAMPS)/%.md5: FORCE

@@ -31,9 +31,14 @@ foreach corner {ss tt ff} {
   foreach {check delay} {setup max hold min} {
     set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max 100000]
-    set worst [get_property [lindex $paths 0] slack]
-    set line [format "%s %s %s: %.1f ps over %d endpoints, worst at %s" $mode $corner $check $worst [llength $paths] \
-      [get_full_name [get_property [lindex $paths 0] endpoint]]]
+    set worst_path [lindex $paths 0]
+    foreach path $paths {
+      if {[get_property $path slack] < [get_property $worst_path slack]} {
+        set worst_path $path
+      }
+    }
+    set line [format "%s %s %s: %.1f ps over %d endpoints, worst at %s" $mode $corner $check \
+      [get_property $worst_path slack] [llength $paths] [get_full_name [get_property $worst_path endpoint]]]
     puts $line
     puts $summary $line
     foreach path $paths {
