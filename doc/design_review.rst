@@ -183,3 +183,61 @@ only the faults that were shown.
        reset. The first transfer after the reset stays at edge n + 4. The interface's Resets section states it.
      - ``+test=core_reset`` and ``+test=cfg_reset``, each reset alone with every valid held through its start,
        checking that no handshake completes and every ready and valid is low at edges 3 to n + 3
+
+ECO 1
+-----
+
+ECO 1 (release 1.1) drives every ready and valid output from one register, and it was checked in the same way as
+the specification. The cases covered the handshakes at the ten ports, a reset of each domain alone and in
+mid-traffic, scan, the ECO's mechanics and the budgets. They showed that at all ten ports the unit's next value ANDed
+with the reset pipeline's stage before the leaves equals the output of release 1.0 in every cycle, also for a reset
+of one edge and the first transfer after a reset. All ten registers can take the AND without a port copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Incremental routing also moves nearby wires and clock trunks, so paths outside the ten changed cones change
+       as well. An edit that copied whole cones would add logic to paths already at their margin. On the released
+       database hold at FF is +6.7 ps, 1.7 ps above the 5 ps margin.
+     - Medium
+     - Fixed. The edit is the smallest that implements the patch, one AND gate at the input of each of the ten
+       registers. The ECO database is extracted again and timed in full at SS, TT and FF, and it gets one repair
+       round at the 1.0 margins if a path falls below them.
+     - Run record r21-eco1 in runs/, with the slack at SS, TT and FF before and after the ECO
+   * - E2
+     - The two reset leaves that feed only the ten AND gates (``core_reset_n[LEAF_PORTS]`` and ``cfg_reset_n[1]``)
+       lose their loads and are removed. ``frozen`` then fails on the removed cells and clock sinks, and chain 15 and
+       one ``clk`` chain each lose a flop, which changes their length and, through the inverting scan output, their
+       polarity.
+     - Medium as raised
+     - No fault. The case assumed that each of the two leaves is a flop of its own, which is not so. Synthesis
+       merges the equal leaf registers of each reset pipeline into one flop (``u_core_reset.reset_n[0]`` and
+       ``u_cfg_reset.reset_n[0]``) in both releases, and the merged flop keeps its other loads. ECO 1 removes and
+       adds no flop. Both netlists have 7,176 flops, and no chain changes its length or polarity.
+     - Own scan shift check through every chain of the ECO database, and ``frozen`` in the ECO's sign-off
+   * - E3
+     - With the AND folded into the unit's register, ``cost_data``, ``dma_out_data`` and ``axil_rdata`` can take a
+       new value at edge 3 of a reset while their valid is low. A claim that nothing else changes, and the
+       interface's stated cause of the reset behaviour, would then not be exactly true.
+     - Low
+     - Fixed. The specification claims the same value in every cycle only for the ten ready and valid outputs, and
+       states that a data output can change at edge 3 while its valid is low. The interface's Resets section gives
+       the new cause with the same edge numbers.
+     - ``+test=core_reset`` and ``+test=cfg_reset`` on the patched RTL and the ECO's netlist. Each resets its
+       domain alone in mid-traffic with every valid held through the reset's start, and checks that the held commit
+       and load beat, or the held AXI4-Lite write and read, are taken at edge n + 4
+   * - E4
+     - One committed views folder holds the views of one release. Models of release 1.1 in views/ would fail the
+       ``rebuilt`` check of release 1.0, and the ECO's views step could overwrite the built views of release 1.0.
+     - Low
+     - Fixed. The ECO builds its views in a folder of its own, and its abstract and timing models are committed in
+       views_eco1/ and compared by a ``[[rebuilt]]`` entry of the ECO's configuration. views/ and its check stay as
+       released.
+     - ``rebuilt`` in both sign-off runs, of release 1.0 and of ECO 1

@@ -7,8 +7,14 @@ decision, its north edge the context DMA engine, and its south edge the clocks, 
 test access. The ports, formats and ordering rules are given in the *Rate estimator interface*, and the design behind
 them in the *Rate estimator specification*.
 
+Two releases exist. Release 1.0 is the signed-off block, and release 1.1 is the same layout after ECO 1, which drives
+every ready and valid output from one register so that the FF timing model can be used for hold at the top. Release
+1.1 is the one to integrate. Its pins, outline, placement, clock tree and port budgets are those of release 1.0, and
+these notes hold for both unless they name one.
+
 Figures from a run name it. r18 is the run of the run record *The closure run*, and the figures that its record does
-not list were measured on its final database and its views.
+not list were measured on its final database and its views. r21 is the ECO 1 run of the run record *ECO 1 on the
+release database*.
 
 Placement
 ---------
@@ -198,28 +204,39 @@ The two Liberty models contain these arcs, all against the port's clock from the
      - None. The netlist has no supply ports
 
 Use the SS model for setup. The FF model holds the fast corner's delays, but OpenSTA's ``write_timing_model`` keeps
-only the latest path from a clock pin to each output, so its clock-to-output is later than the earliest arrival. An
-output behind a single register is 6 to 14 ps late in the model. The ten ready and valid outputs are each reached
-from their own register and from the reset leaf that gates them, and the model keeps the later path, as the table
-shows for r18 at FF with 1.44 fF on the pin.
+only the latest path from a clock pin to each output, so its clock-to-output lies after the earliest arrival. How far
+after depends on the release.
 
-=================  ================  ================
-Output             FF model          Earliest at FF
-=================  ================  ================
-``query_ready``    425.7 ps          282.5 ps
-``commit_ready``   431.3 ps          303.9 ps
-``cost_valid``     468.6 ps          298.7 ps
-``dma_in_ready``   421.0 ps          302.1 ps
-``dma_out_valid``  423.0 ps          340.8 ps
-``axil_awready``   371.4 ps          356.0 ps
-``axil_wready``    380.3 ps          366.5 ps
-``axil_arready``   404.5 ps          352.5 ps
-``axil_bvalid``    377.1 ps          356.8 ps
-``axil_rvalid``    392.4 ps          366.9 ps
-=================  ================  ================
+In release 1.1 every output is driven from one register through its output inverter and buffers, and the models are
+written with the port loads taken off before the parasitics are read. At FF with 4 fF on the pin, the model lies 4.0
+to 11.9 ps after the earliest arrival at every one of the 444 outputs that the block drives from a register (r21,
+``make check-model-arrival``). Time hold at the top with the FF model of release 1.1, and keep at least 12 ps of hold
+margin on the paths that start at the block's outputs. The check fails if any output is more than 15 ps off.
 
-A hold check at the top with the FF model is therefore optimistic by up to 170 ps. Sign hold at the top with flat
-timing on the block's netlist and SPEF, and use the FF model only for placement and early timing.
+In release 1.0 the ten ready and valid outputs are each reached from their own register and from the reset leaf that
+gates them, and the model keeps the later path. Its models also count the 4 fF port load twice, which puts every other
+output 9 to 17 ps late in the model. A hold check at the top with the FF model of release 1.0 is optimistic by up to
+190 ps, so sign hold at the top with flat timing on that release's netlist and SPEF. The table gives the ten outputs
+at FF with 4 fF on the pin, each at the transition with the larger difference, on the release's database (r19) and
+on the ECO's (r21).
+
+=================  =========  ============  ===========  =========  ============  ===========
+Output             1.0 model  1.0 earliest  1.0 late by  1.1 model  1.1 earliest  1.1 late by
+=================  =========  ============  ===========  =========  ============  ===========
+``query_ready``    443.1 ps   282.5 ps      160.6 ps     283.7 ps   276.3 ps      7.4 ps
+``commit_ready``   448.7 ps   305.3 ps      143.3 ps     279.5 ps   272.1 ps      7.4 ps
+``cost_valid``     488.9 ps   299.1 ps      189.8 ps     308.3 ps   296.7 ps      11.6 ps
+``dma_in_ready``   441.2 ps   302.1 ps      139.2 ps     307.4 ps   297.2 ps      10.1 ps
+``dma_out_valid``  443.3 ps   341.0 ps      102.3 ps     323.4 ps   311.5 ps      11.9 ps
+``axil_awready``   381.7 ps   356.1 ps      25.6 ps      349.5 ps   343.6 ps      5.9 ps
+``axil_wready``    391.0 ps   366.5 ps      24.5 ps      358.1 ps   352.0 ps      6.0 ps
+``axil_arready``   408.8 ps   352.6 ps      56.2 ps      391.9 ps   382.5 ps      9.4 ps
+``axil_bvalid``    387.6 ps   356.9 ps      30.7 ps      352.0 ps   345.9 ps      6.1 ps
+``axil_rvalid``    397.2 ps   367.0 ps      30.2 ps      369.5 ps   362.1 ps      7.4 ps
+=================  =========  ============  ===========  =========  ============  ===========
+
+The earliest arrivals of release 1.1 differ from those of 1.0 because the AND gate has left the path, and at
+``axil_arready`` and ``axil_rvalid`` because the earliest path of 1.0 started at the reset leaf.
 
 In flat timing, hold inside a hardened block has read 4 to 6 ps worse than in the block alone, and the block keeps
 about that margin. In r18 the flow's own timing on the extracted parasitics gave a worst hold slack of +7.1 ps at FF
@@ -285,7 +302,8 @@ shift. The shift budgets are 4.0 ns on every port, 40% of the 10 ns period. The 
 functional operation only, and the macros have no built-in self-test.
 
 The sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` through 7,176 scan flops. The flops pass the chain on
-from their inverted output, so a chain with an odd number of flops inverts. The lengths are those of r18.
+from their inverted output, so a chain with an odd number of flops inverts. The lengths are those of r18, and release
+1.1 keeps every chain as it is, because ECO 1 adds and removes no flop.
 
 =============================  =========  =========  ==========
 Chains                         Clock      Flops      Inverting
@@ -340,3 +358,10 @@ macro and the Liberty cell are ``rate_estimator``, and the libraries are ``rate_
 The abstract and both timing models are also committed in ``views/``, each headed by a comment that names
 ``make views`` as its generator. After a run that changes them, ``make views-commit`` copies the built files there.
 Every whole sign-off run checks that the committed files equal the ones just built.
+
+``make eco1`` writes the same views of release 1.1 into ``build/eco1/views`` with the same scripts, except that the
+timing models come from ``eco/eco1/timing_model.tcl``. It takes the 4 fF port loads off before the parasitics are
+read, because the output nets' reduced parasitics otherwise keep the load and the models' load tables add it again.
+The abstract and timing models of release 1.1 are committed in ``views_eco1/``, and ``make eco1-views-commit``
+copies them there. The ECO's sign-off compares them with the ones just built, and ``views/`` keeps those of release
+1.0.

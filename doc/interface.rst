@@ -712,10 +712,15 @@ the first edge of the domain's clock at which the reset pin is sampled low, and 
 sampled high again. The domain's registers are reset at edges 3 to n + 2, and edge n + 3 is the first at which they
 work normally.
 
-* Every ready and valid output of the domain falls at edge 2, because each is gated by a copy of the reset that the
-  logic receives. No port of the domain transfers anything at edges 3 to n + 3.
+* Every ready and valid output of the domain falls at edge 2, because each comes from a register that closes one
+  edge before the rest of its unit is reset. Its next value is ANDed with the reset pipeline's stage before the
+  leaves. No port of the domain transfers anything at edges 3 to n + 3.
 * The first transfer after the reset can take place at edge n + 4.
 * A transfer at edge 1 or 2 can still take place and is lost with the rest of the domain's state.
+
+Release 1.1 closes the ports in this way. Release 1.0 closed them at the same edges with an AND of each unit's
+register and a reset leaf. In release 1.1 the data outputs behind a valid (``cost_data``, ``dma_out_data`` and
+``axil_rdata``) can also change at edge 3, while that valid is low.
 
 A core reset (``rst_n``) alone clears the core and leaves the configuration registers as they were. Queries,
 results, commits, updates and contexts are lost, and the CDF copies become undefined. ``query_ready`` then stays low

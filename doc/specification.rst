@@ -417,7 +417,8 @@ ready and valid output of the domain with an AND gate: ``query_ready``, ``commit
 the leaves fall, so without the gate a transfer could complete at the first reset edge and be lost while the logic
 behind the port was being reset. With the gate every ready and valid output falls with the leaves. No port of the
 domain completes a transfer from the first reset edge through the first edge at which its logic works normally again.
-The gate opens one edge before that, but the ready and valid registers still hold their reset values then.
+The gate opens one edge before that, but the ready and valid registers still hold their reset values then. In
+release 1.1 the units' own ready and valid registers close the same ports at the same edges, as ECO 1 describes.
 
 The core's ``reset_pipe`` also drives an in-reset flag to the configuration registers, which stays high one ``clk``
 cycle longer than the leaves. A ``cfg_clk`` edge therefore always sees a core reset, even one that holds the core's
@@ -670,7 +671,136 @@ The bench does not carry that check, because a sign-off bench must not reach ins
 listed as a survivor. The tool set aside the other mutants that change only a RAM's idle pins or an unused read, or
 show only in test mode, and proved none equivalent.
 
+On the patched RTL of ECO 1 the draw changes, and a second control mutant survives (18 of 20). It holds the
+``copying`` select of the copy engine's ``refresh_issue`` at 0. A formal proof (``make prove-refresh-select``, SBY
+k-induction at depth 12 on the commit unit and copy engine of ECO 1, with every other input free and only reset
+assumed in the first cycle) shows that in the copy phase the held refresh flag ``op_refresh`` always equals the
+decoded offered command ``starting_refresh``, so the select never changes an output. The proof needs two helper
+invariants: while the copy engine is not idle, the commit unit holds its port with no beat pending, and in the wait,
+copy and drain phases ``op_refresh`` is set exactly when the held beat is a superblock end. A bounded check from reset
+refutes the false claim that a refresh never reaches the copy phase, with a trace of 330 cycles. No test at the ports
+can catch this mutant, and it stays listed as a survivor.
+
 Runs on the netlists are not part of these results.
+
+ECO 1: registered handshake outputs
+-----------------------------------
+
+Release 1.1 is the final database of release 1.0 with one functional ECO. Each ready and valid output is driven from
+a single register, so that the FF timing model of each of them follows one launch path. The ten outputs show the same
+value as in release 1.0 in every cycle.
+
+Reason
+~~~~~~
+
+In release 1.0 each of the ten ready and valid outputs is the AND of its unit's register and the port leaf of its
+reset pipeline, and the gate sits in the top module. Each of these outputs therefore has two launch paths.
+``write_timing_model`` keeps only the later one, which makes the FF model late at these outputs. The *Rate estimator
+integration notes* of release 1.0 (Timing at the top) give 425.7 ps for ``query_ready`` in the FF model against an
+earliest arrival of 282.5 ps at FF, and a hold check at the top with that model is optimistic by up to 170 ps. With
+release 1.0 you must sign hold at the top with flat timing.
+
+Change
+~~~~~~
+
+Each of the ten registers takes its unit's next value ANDed with the middle stage of its reset pipeline, which is the
+value that every leaf takes at the next edge. ``reset_pipe`` has a new output for that stage, ``reset_n_next``, and
+each unit in the table has a new input for it, ``rst_n_next`` in the core and ``cfg_rst_n_next`` in ``axil_regs``.
+The top drives each output straight from its register. The AND is folded into the unit's own register, and no port
+copy of a register is added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Output
+     - Register
+     - Clock
+   * - ``query_ready``
+     - ``u_query_unit.query_ready``
+     - ``clk``
+   * - ``commit_ready``
+     - ``u_commit_unit.commit_ready``
+     - ``clk``
+   * - ``dma_in_ready``
+     - ``u_copy_engine.dma_in_ready``
+     - ``clk``
+   * - ``dma_out_valid``
+     - ``u_copy_engine.dma_out_valid``
+     - ``clk``
+   * - ``cost_valid``
+     - ``u_cost_accumulator.cost_valid``
+     - ``clk`` through ``u_cost_accumulator.u_clock_gate``
+   * - ``axil_awready``, ``axil_wready``, ``axil_arready``
+     - ``u_axil_regs.axil_awready``, ``u_axil_regs.axil_wready``, ``u_axil_regs.axil_arready``
+     - ``cfg_clk``
+   * - ``axil_bvalid``, ``axil_rvalid``
+     - ``u_axil_regs.axil_bvalid``, ``u_axil_regs.axil_rvalid``
+     - ``cfg_clk``
+
+``cost_valid`` is the only one of the ten on a gated clock. The accumulator's gate enable includes ``cost_valid``, so
+the clock runs at every edge at which the AND can clear the register.
+
+The kit's scan flop (SDFHx1) has only a QN output. Each register drives its port through the flop's own output
+inverter and buffers, with no other logic, which leaves one launch path for each port. Where the removed gate shared a
+buffer with the unit's other loads (``commit_ready`` and ``dma_out_valid``), the port buffer is connected ahead of that
+buffer, on the inverter's output. A shared buffer with 19 loads spread the early and late arrivals of
+``commit_ready`` 16 ps apart at FF. The hold buffers that fed a gate alone, on the five AXI4-Lite outputs, stay in the
+port's path, because they hold its hold slack.
+
+Behaviour at the ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+Edges 0 and n are those of the Resets section of the *Rate estimator interface*. The middle stage falls at edge 1,
+and each register loads 0 at edge 2, the edge at which the leaves fall and release 1.0 closed its AND gates. From
+edge 3 to edge n + 2 the unit's own reset holds the register low. The middle stage rises at edge n + 1, but the
+leaves are still low at edge n + 2, and the register takes its unit's next value again from edge n + 3. While the
+middle stage is high, the register loads what it loaded in release 1.0.
+
+Each of the ten ports therefore shows the same value in every cycle as in release 1.0. This holds for a reset of
+either domain alone, a reset of one edge (n = 1, with edge 3 its only reset edge), a reset in mid-traffic and the
+first transfer after a reset, which still takes place at edge n + 4 at the earliest.
+
+The data outputs behind a valid can differ. Their unit sees its valid low from edge 2, one edge earlier than in
+release 1.0, and ``cost_data``, ``dma_out_data`` and ``axil_rdata`` can take a new value at edge 3 of a reset of
+their domain. Their valid is low at that edge and stays low until the port opens again. A consumer that follows the
+handshake never takes that value.
+
+Synthesis merges the equal leaf registers of each reset pipeline into one flop, ``u_core_reset.reset_n[0]`` and
+``u_cfg_reset.reset_n[0]``, in both releases. The port leaves ``core_reset_n[LEAF_PORTS]`` and ``cfg_reset_n[1]``
+therefore have no flop of their own, and the merged flop keeps its other loads when the ten AND gates are removed.
+ECO 1 removes and adds no flop. Both netlists have 7,176 flops, and no scan chain changes its length or polarity.
+
+Build
+~~~~~
+
+The RTL and flow scripts of release 1.0 are not changed, and make still builds and signs off the 1.0 database.
+ECO 1 is built on top of it in these steps:
+
+#. ``make eco1-rtl`` applies the patch ``eco/eco1/rtl.patch`` to a copy of ``rtl/`` in ``build/eco1/rtl``.
+#. ``make eco1-synth`` synthesizes that copy with the unchanged synthesis script. Sign-off takes the result as the
+   ECO's synthesized netlist.
+#. ``make eco1-edit`` runs ``eco/eco1/edit.tcl`` on the 1.0 final database. It adds one AND gate at the input of
+   each of the ten registers, buffers the core's middle reset stage to the five core registers with two BUFx4f
+   cells, and removes the ten AND gates of the top module. The new cells are placed in free sites near their pins
+   with every other cell locked, and the changed nets are routed incrementally.
+#. ``make eco1-final`` extracts the edited database and times it at SS and FF. If setup at SS is under +10 ps or hold
+   at FF under +5 ps, it runs one repair round at the margins of the release's own ECO (15 ps setup, 10 ps hold).
+   It then fills the opened gaps and writes the final database, netlist, SPEF and constraints.
+#. ``make eco1-corners`` times the release and the ECO database at SS, TT and FF in both modes and lists the
+   endpoints whose slack moved.
+#. ``make eco1`` writes the views. The timing models come from ``eco/eco1/timing_model.tcl``, which differs from the
+   release's script in one step. It takes the 4 fF port loads off before the parasitics are read, because the output
+   nets' reduced parasitics otherwise keep the load and the model's load tables add it again. This made the models of
+   release 1.0 about 5 ps late at 4 fF.
+
+``make signoff`` signs off release 1.0 with ``signoff/rate_estimator.toml`` and then ECO 1 with its own
+configuration, ``signoff/rate_estimator_eco1.toml``, and runs the own checks on both databases. That configuration
+has the same limits as release 1.0 and a ``[frozen]`` table against the 1.0 final database, which keeps the pins,
+their order, the outline, the placement and the clock tree, with the ten removed gates listed as its exceptions. Its
+goals bound the ECO at 12 cells added, 10 removed, none moved and 1,000 nets rerouted. The abstract and timing models of release 1.1 are committed in
+``views_eco1/``, and ``views/`` keeps those of release 1.0. ``make check-model-arrival`` compares the FF model's
+clock-to-output at every output with the earliest arrival at FF, and the two must lie within 15 ps of each other.
 
 Sizes and margins
 -----------------

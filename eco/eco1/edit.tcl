@@ -181,16 +181,19 @@ proc from_register {net register} {
   return 0
 }
 
-# Return the net behind any buffers that drive a net
-proc behind_buffers {net} {
-  while {[set iterm [driver $net]] ne "" && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+# Return the net behind the buffers that a net shares with other loads
+proc behind_shared_buffers {net} {
+  while {[llength [$net getITerms]] > 2 && [set iterm [driver $net]] ne ""
+         && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
     set net [[[$iterm getInst] findITerm A] getNet]
   }
   return $net
 }
 
-# Remove the port gates, handing their loads to the output of the register's own inverter. A net further on can
-# carry the unit's other loads (19 on commit_ready's), which spread the port's early and late arrivals apart.
+# Remove the port gates, handing their loads to the register side. Where the gate shared a buffer with the unit's
+# other loads (19 on commit_ready's), the port takes the net ahead of that buffer, because the shared load spread the
+# port's early and late arrivals 16 ps apart at FF. A buffer that fed the gate alone stays, since it holds the port's
+# hold slack (axil_awready fell from +6.7 to +3.5 ps without its hold buffer).
 set reset_nets {}
 foreach {port flop domain} $ports {
   set gate [port_gate $port]
@@ -208,7 +211,7 @@ foreach {port flop domain} $ports {
   if {$unit_net eq "" || $reset_net eq ""} {
     error "cannot tell the register side of [$gate getName] at $port"
   }
-  set unit_net [behind_buffers $unit_net]
+  set unit_net [behind_shared_buffers $unit_net]
   set out_net [[$gate findITerm Y] getNet]
   set keep [$out_net isDoNotTouch]
   $out_net setDoNotTouch 0
