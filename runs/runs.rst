@@ -200,3 +200,13 @@ A routed run gives the final stage's timing instead, with extracted parasitics a
      - 0 router, 0 judged deck markers
      - 7,542
      - 57,115 (45,944 logic)
+   * - r21-eco1
+     - 5d2df36 (ECO 1 on the database of r19)
+     - ECO 1 edit, final database, views and its whole sign-off: SIGNOFF PASS
+     - +19.5
+     - 0
+     - +6.7
+     - 0
+     - 0 router, 0 judged deck markers
+     - 7,542
+     - 57,117 (45,944 logic)
