@@ -208,9 +208,11 @@ of one edge and the first transfer after a reset. All ten registers can take the
        database hold at FF is +6.7 ps, 1.7 ps above the 5 ps margin.
      - Medium
      - Fixed. The edit is the smallest that implements the patch, one AND gate at the input of each of the ten
-       registers. The ECO database is extracted again and timed in full at SS, TT and FF, and it gets one repair
-       round at the 1.0 margins if a path falls below them.
-     - Run record r21-eco1 in runs/, with the slack at SS, TT and FF before and after the ECO
+       registers and two buffers on the middle reset stage. The ECO database is extracted again and timed in full at
+       SS, TT and FF. One repair round, at the margins of the release's own ECO, runs if setup at SS falls under
+       +10 ps or hold at FF under +5 ps. Neither happened, so no repair ran and hold stayed at +6.7 ps.
+     - The run record *ECO 1 on the release database* (r21), with the slack at SS, TT and FF before and after the ECO
+       and the endpoints that moved, and the release run of 1.1
    * - E2
      - The two reset leaves that feed only the ten AND gates (``core_reset_n[LEAF_PORTS]`` and ``cfg_reset_n[1]``)
        lose their loads and are removed. ``frozen`` then fails on the removed cells and clock sinks, and chain 15 and
