@@ -671,8 +671,9 @@ The bench does not carry that check, because a sign-off bench must not reach ins
 listed as a survivor. The tool set aside the other mutants that change only a RAM's idle pins or an unused read, or
 show only in test mode, and proved none equivalent.
 
-On the patched RTL of ECO 1 the draw changes, and a second control mutant survives (18 of 20). It holds the
-``copying`` select of the copy engine's ``refresh_issue`` at 0. A formal proof (``make prove-refresh-select``, SBY
+A second control mutant survives on the patched RTL of ECO 1, and on the RTL of release 1.0 in the release run of
+1.1 (18 of 20 in both), where the tool's own proof of it ran out of time. It holds the ``copying`` select of the copy
+engine's ``refresh_issue`` at 0. A formal proof (``make prove-refresh-select``, SBY
 k-induction at depth 12 on the commit unit and copy engine of ECO 1, with every other input free and only reset
 assumed in the first cycle) shows that in the copy phase the held refresh flag ``op_refresh`` always equals the
 decoded offered command ``starting_refresh``, so the select never changes an output. The proof needs two helper

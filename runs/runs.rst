@@ -210,3 +210,13 @@ A routed run gives the final stage's timing instead, with extracted parasitics a
      - 0 router, 0 judged deck markers
      - 7,542
      - 57,117 (45,944 logic)
+   * - r22-release-1.1
+     - 5d2df36
+     - one make signoff from a clean checkout: release 1.0 and ECO 1 both SIGNOFF PASS, and the release run of ECO 1
+     - +19.5 (1.0: +19.6)
+     - 0
+     - +6.7
+     - 0
+     - 0 router, 0 judged deck markers
+     - 7,542
+     - 57,117 (1.0: 57,115)
