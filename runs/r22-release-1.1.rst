@@ -8,7 +8,9 @@ checks on it, then built ECO 1 on it, signed that off with ``signoff/rate_estima
 and the model check on it. Beside it, once the ECO's sign-off had ended, ``signoff run
 signoff/rate_estimator_eco1.toml --release --out build/signoff-release-eco1`` ran on the same database.
 
-The commits after 5d2df36 change only the design review's wording, run records and the README.
+The commits after 5d2df36 change only documents (the design review's E1 row and the specification's paragraph on
+the surviving mutants), run records and the README. The build reads none of them, and sign-off's design check only
+requires the specification to exist.
 
 Stages
 ------
