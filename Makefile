@@ -96,6 +96,7 @@ include mk/backend.mk
 include mk/eco1.mk
 include mk/model_arrival.mk
 include mk/formal.mk
+include mk/pipes4.mk
 
 # The stamp of a source file (flow/settings.mk)
 $(STAMPS)/%.md5: FORCE

@@ -1,16 +1,23 @@
 # Flow settings for make
 
+# VARIANT selects a derivative's settings (derivatives/VARIANT/settings.mk); empty builds release 1.0
+VARIANT ?=
+ifeq ($(VARIANT),)
 DESIGN := rate_estimator
 BUILD_DIR := build/flow
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FLOW_SETTINGS :=
+else
+include derivatives/$(VARIANT)/settings.mk
+endif
 CONSTRAINTS := constraints/func.sdc constraints/scan_shift.sdc
 
 YOSYS := TMPDIR=/tmp yosys
 OPENROAD := openroad -no_splash -exit
-export BUILD_DIR
+export BUILD_DIR FLOW_SETTINGS
 
 # Source files enter the stage rules through stamps under the build folder, each rewritten only when its file's
 # content changes, so that a stage is redone when an input's content changes and not when its date does
 STAMPS := $(BUILD_DIR)/stamps
 src = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
-FLOW_COMMON := $(call src,flow/settings.tcl flow/open.tcl constraints/func.sdc)
+FLOW_COMMON := $(call src,flow/settings.tcl flow/open.tcl constraints/func.sdc $(FLOW_SETTINGS))

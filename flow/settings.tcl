@@ -140,3 +140,8 @@ set gds_empty_cells {fakeram7_.*}
 
 # Hand-off views
 set views_dir $build_dir/views
+
+# A derivative's own settings, read last so that they replace the release's (FLOW_SETTINGS is empty for 1.0 and 1.1)
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -1,0 +1,6 @@
+# Four-pipe derivative: make settings, read by flow/settings.mk when VARIANT=pipes4 (make pipes4-STAGE sets it)
+
+DESIGN := rate_estimator_pipes4
+BUILD_DIR := build/pipes4
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('derivatives/pipes4/design.json'))['files']))")
+FLOW_SETTINGS := derivatives/pipes4/settings.tcl
