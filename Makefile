@@ -10,7 +10,7 @@ LOGS := $(BUILD_DIR)/logs
 PLACED := $(BUILD_DIR)/6_place_detail.odb
 
 .PHONY: synth floorplan power place-global resize place timing congestion ci-flow check-layout early picture ci \
-	ci-function ci-function-eco1 ci-layout layout-picture clean-flow
+	ci-function ci-function-eco1 ci-layout ci-function-pipes4 ci-layout-pipes4 layout-picture clean-flow
 
 # Flow stages, each with its checkpoint
 synth: $(BUILD_DIR)/1_synth.v
@@ -64,18 +64,18 @@ early: $(BUILD_DIR)/4_place_global.odb
 # Picture of the placed design
 picture: $(PLACED) $(call src,scripts/picture.tcl scripts/picture.py)
 	STAGE=6_place_detail $(OPENROAD) scripts/picture.tcl 2>&1 | tee $(LOGS)/picture.log
-	$${PYTHON_EXE:-python3} scripts/picture.py $(BUILD_DIR)/6_place_detail.boxes.tsv runs/placement.png
+	$${PYTHON_EXE:-python3} scripts/picture.py $(BUILD_DIR)/6_place_detail.boxes.tsv runs/$(PICTURE_PREFIX)placement.png $(PICTURE_ARGS)
 
 # Picture of the routed design, from the GDS
 layout-picture: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(call src,scripts/layout_picture.py)
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD_DIR)/final.gds runs/layout.png
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD_DIR)/final.gds runs/$(PICTURE_PREFIX)layout.png
 
 # Continuous integration, with the bench, mutants and coverage beside the flow through global placement
 SIGNOFF_CORES ?= 4
-CI_DIR := build/ci
+CI_DIR := build/ci$(if $(VARIANT),-$(VARIANT))
 
 ci:
-	$(MAKE) --no-print-directory -j3 ci-function ci-function-eco1 ci-layout
+	$(MAKE) --no-print-directory -j5 ci-function ci-function-eco1 ci-layout ci-function-pipes4 ci-layout-pipes4
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
@@ -86,6 +86,14 @@ ci-function-eco1: eco1-rtl
 	  --out $(CI_DIR)/function-eco1
 
 ci-layout: ci-flow early
+
+# The same checks on the four-pipe derivative: its patched RTL, and its flow through global placement
+ci-function-pipes4: pipes4-rtl
+	signoff run signoff/$(DESIGN)_pipes4.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
+	  --out $(CI_DIR)/function-pipes4
+
+ci-layout-pipes4: pipes4-rtl
+	$(MAKE) --no-print-directory VARIANT=pipes4 ci-flow early
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

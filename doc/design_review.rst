@@ -243,3 +243,53 @@ of one edge and the first transfer after a reset. All ten registers can take the
        views_eco1/ and compared by a ``[[rebuilt]]`` entry of the ECO's configuration. views/ and its check stay as
        released.
      - ``rebuilt`` in both sign-off runs, of release 1.0 and of ECO 1
+
+Four-pipe derivative
+--------------------
+
+The four-pipe derivative (release 2.0) was checked in the same way, on its views, its build and the sign-off of all
+three products. The cases covered the timing models, the files that every build reads and the cell name of the
+hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - Timing models written by the script of release 1.0 count the 4 fF port load twice, which puts the outputs 9
+       to 17 ps late at FF, over the 15 ps target. Editing that script instead would move the rebuilt models of
+       release 1.0 by about 5 ps, beyond the 0.5 ps that ``rebuilt`` allows, and 1.0 would fail its sign-off.
+     - Medium
+     - Fixed. The derivative's models are written by ``eco/eco1/timing_model.tcl``, as those of release 1.1, with
+       the port loads taken off before the parasitics are read. A shared script changes only where the defaults of
+       release 1.0 keep the 1.0 and 1.1 databases and committed views identical.
+     - ``make pipes4-own-checks`` (the FF model against the earliest arrival on the derivative's database, and the
+       ``release_model`` fault of its configuration, which plants the 1.0 model); ``rebuilt`` and ``record`` of 1.0
+       and 1.1 in the release run of 2.0, not yet run
+   * - D2
+     - The derivative's outline and make rules change files that every stage of 1.0 reads (``flow/settings.tcl``,
+       ``flow/settings.mk``), so the derivative could never be signed off alone, and the requirements sign a design
+       off only on one whole ``make signoff`` from a clean checkout.
+     - Medium
+     - Fixed. The release run of 2.0 is one ``make signoff`` from a clean checkout that builds and signs off 1.0,
+       ECO 1 and the derivative in turn, about five hours with the detailed routes one after another, because two at
+       once need more than the machine's memory.
+     - The release run record of 2.0, with each stage's start and end; not yet run. The derivative's first full pass
+       (r23) ran ``make pipes4`` and ``signoff run signoff/rate_estimator_pipes4.toml`` from a clean checkout
+   * - D3
+     - The derivative's views under the cell name ``rate_estimator`` collide with those of release 1.1 in any
+       top-level library that holds both: two MACRO definitions of about 152.3 by 241.9 um and 155.8 by 248.4 um, two
+       Liberty cells with different arcs and two modules of one name, so that one set of instances gets the wrong
+       outline and timing.
+     - Medium
+     - Fixed. The RTL top stays ``rate_estimator``, which the bench instantiates, and the views step renames the
+       cell to ``rate_estimator_pipes4`` in the GDS, LEF, Liberty, netlist, SPEF and SDC views
+       (``derivatives/pipes4/views.py``, which fails unless exactly the expected name lines change). The integration
+       notes state it.
+     - ``rebuilt`` of the derivative's committed views (``views_pipes4/``) in its sign-off; the integration notes'
+       view table

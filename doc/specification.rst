@@ -803,6 +803,134 @@ goals bound the ECO at 12 cells added, 10 removed, none moved and 1,000 nets rer
 ``views_eco1/``, and ``views/`` keeps those of release 1.0. ``make check-model-arrival`` compares the FF model's
 clock-to-output at every output with the earliest arrival at FF, and the two must lie within 15 ps of each other.
 
+Four-pipe derivative (release 2.0)
+----------------------------------
+
+Releases 1.0 and 1.1 have three cost pipes and accept one full query every five cycles. The specification's headline
+rate is one full query every four cycles, which needs a fourth pipe. Release 2.0 is the derivative with four pipes,
+for encoder cores that need that rate. Releases 1.0 and 1.1 stay as released, buildable and signed off, and remain
+the product for cores that can live with five cycles. The derivative is in work: this section gives its design and
+its first full pass, and its closure and release follow.
+
+Change
+~~~~~~
+
+The derivative's RTL is the RTL of release 1.1 with ``COST_PIPES`` = 4 and nothing else changed. ``make pipes4-rtl``
+copies the patched RTL of ECO 1 (``build/eco1/rtl``, made by ``make eco1-rtl`` from ``rtl/``) into
+``build/pipes4/rtl`` and applies ``derivatives/pipes4/rtl.patch``, which sets the constant in ``rate_estimator_pkg``.
+``rtl/`` stays equal to release 1.0, and the ECO 1 fix is part of the derivative from its first synthesis. The
+design file ``derivatives/pipes4/design.json`` lists the patched copy.
+
+With four pipes the RTL's generate conditions give:
+
+* Each pipe reads its own query macro. Pipes 0 and 1 read the lower and upper macros of query copy 0, and pipes 2 and
+  3 those of query copy 1. The alternate-macro select of pipe 2 (``ALTERNATE`` and the query unit's shared read
+  enable) is gone.
+* A query takes four read cycles (``READ_STEPS`` = 4), in the schedule below.
+* The accumulator sums the 64 lanes of four pipes.
+* The ID register reads 0x5245_0004.
+
+The top module keeps its name and its ports, and the ten ready and valid outputs stay registered as in release 1.1.
+The testbench, the reference model and the own benches are those of release 1.1, unchanged.
+
+====  ==================  ==================  ==================  ==================
+Step  Pipe 0 (query0_lo)  Pipe 1 (query0_hi)  Pipe 2 (query1_lo)  Pipe 3 (query1_hi)
+====  ==================  ==================  ==================  ==================
+0     Angle delta 0       Angle delta 4       Angle delta 2       Angle delta 6
+1     Partition           Luma mode           Angle delta 3       Chroma mode
+2     Angle delta 1       Angle delta 5       CFL sign            Angle delta 7
+3     CFL alpha U         Idle                CFL alpha V         Idle
+====  ==================  ==================  ==================  ==================
+
+Query pipeline and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edges are counted as in the Query pipeline section. With four pipes the query port register loads the query at edge
+0, the query macros take their row addresses at edges 1 to 4, the result entry is ready at edge 7, the four beats
+enter the cost port register at edges 8 to 11 and the last beat leaves at edge 12. The latency is therefore 12
+cycles, under the 13 allowed.
+
+The three entries of the result queue sustain one query every four cycles. A query's credit returns when its last
+beat enters the cost port register:
+
+=====  ===============================  =======================================
+Edge   Credits in use after the edge    Event
+=====  ===============================  =======================================
+0      1                                query A accepted
+4      2                                query B accepted
+8      3                                query C accepted; the queue is full
+11     2                                A's last beat enters the port register
+12     3                                query D accepted, four cycles after C
+=====  ===============================  =======================================
+
+The registered ``query_ready`` sees A's credit at edge 11, so D is accepted at edge 12, exactly four queries after A
+(edges 0, 4, 8 and 12). The locked bench measured ``query_interval`` 4.000, ``query_latency`` 12 and ``cost_pipes`` 4
+on the patched RTL (``signoff run signoff/rate_estimator_pipes4.toml --only lock,design,bench``, at commit 261fd26).
+
+Size and cells
+~~~~~~~~~~~~~~
+
+The first synthesis of four pipes in the run record *First synthesis and the choice of COST_PIPES* counted 56,974
+cells. The derivative's own synthesis, of the release 1.1 RTL with four pipes, counts 56,741 cells (48,779 logic
+cells, 24 clock gates and 7,938 flops) and 7,158 um2 of standard cells, the Yosys chip area of 19,641 um2 less the
+12,483 um2 that the macros' Liberty models declare (run record *Four-pipe derivative: first full pass*, r23).
+Scaled by the ratio of placed to synthesized cells of release 1.0 (57,115 to 49,939), the derivative should place
+about 64,000 cells, and the placed-cell check holds the count to 64,000 within 25%. The limits hold it under
+128,000. The placed figures by class are in the run record and in the table below.
+
+PLACED_TABLE
+
+Outline
+~~~~~~~
+
+The outline follows the rule of release 1.0 (Sizes and margins, Outline) on the derivative's own cells. The
+floorplan step of r23 swaps the 7,938 flops for SDFH scan flops, after which the cells take 7,736 um2. The nine macros
+take 12,810 um2. At 56% utilization the core needs (7,736 + 12,810) / 0.56 = 36,690 um2, which at a height of 1.6
+times the width is 151.43 um wide and 242.29 um tall. Rounded up to whole sites of 0.054 um and to steps of eight
+rows (2.16 um), the core is 151.470 by 244.080 um, at 55.6% utilization and an aspect ratio of 1.611. With a margin
+of 2.16 um on each side the die is 155.790 by 248.400 um, 38,698 um2. The two macro columns are 193.68 um tall, which
+leaves a north band of 50.40 um above them.
+
+The outline is set in ``derivatives/pipes4/settings.tcl`` and held as a ``die_area_um2`` goal of 38,698 um2 in
+``signoff/rate_estimator_pipes4.toml``.
+
+Floorplan
+~~~~~~~~~
+
+The arrangement is that of release 1.0 (Floorplan), on the derivative's outline: the query column west of the update
+channel, flush with the south edge, with each pipe beside the macro that it reads, the working and tile-start column
+in the south-east corner, the context macro in the north-west corner, the DMA band along the north edge and the pins
+on the same edges. The scripts find the macros and ports by query and take the core's size from the settings, so the
+macros and pin regions move with the outline. From the south, the query column holds query1_hi, query1_lo, query0_hi
+and query0_lo, so pipe 3 sits beside ``cdf_query1`` upper at the south edge and pipe 0 beside ``cdf_query0`` lower at
+the top of the column. The placer puts the accumulator west of the pipes, where its 64-lane input buses come from,
+and its cells spread over most of the core's height between the pipes and the cost pins (runs/pipes4-placement.png,
+each pipe in its own colour). The power grid, the macro straps, the clock tree (gated branches balanced to the
+ungated trunk, SRAM clocks as leaves) and the scan plan (sixteen chains ordered by clock branch, with ungated ends)
+are the scripts of release 1.0.
+
+Build
+~~~~~
+
+``make pipes4`` builds the derivative in ``build/pipes4``: ``make pipes4-STAGE`` runs the shared flow's stage with
+``VARIANT=pipes4``, which reads ``derivatives/pipes4/settings.mk`` and, through ``FLOW_SETTINGS``, the flow settings
+``derivatives/pipes4/settings.tcl``. Those settings are read last and replace only the outline and the folders. With
+``VARIANT`` empty, which is the default, nothing is read and releases 1.0 and 1.1 are built as before.
+
+The hand-off views carry the cell name ``rate_estimator_pipes4``, because two products under one cell name would
+collide in a top-level library. The shared view scripts write them under the RTL top's name into
+``build/pipes4/views_raw``, the timing models by ``eco/eco1/timing_model.tcl`` as those of release 1.1, one corner a
+session, and ``derivatives/pipes4/views.py`` renames the GDS top cell, the LEF macro, the Liberty library and cell,
+the netlist module, the SPEF design and the SDC's current design into ``build/pipes4/views``. It fails unless it
+finds exactly the expected name lines, and changes no other line. ``make pipes4-views-commit`` copies the abstract
+and the timing models into ``views_pipes4/``. ``make pipes4-own-checks`` runs the own checks on the derivative's
+final database and compares its FF model with the earliest arrivals.
+
+RTL freeze
+~~~~~~~~~~
+
+RTL_FREEZE
+
 Sizes and margins
 -----------------
 

@@ -18,6 +18,10 @@ units = [
     ("u_copy_engine", 0xe377c2),
     ("u_axil_regs", 0xbcbd22),
 ]
+# With a third argument "pipes", each cost pipe gets a colour of its own, ahead of the list above
+if len(sys.argv) > 3 and sys.argv[3] == "pipes":
+    units = [(f"g_cost_pipe\\[{pipe}\\]", colour) for pipe, colour in
+             enumerate((0x1f77b4, 0x17becf, 0x000080, 0x7fbfff))] + units
 other_colour = 0x9a9a9a
 macro_colour = 0x404040
 pin_colour = 0x000000

@@ -162,46 +162,46 @@ built = "build/pipes4/views/*.lib"
 [[fault]]
 name = "scan_enable_low"
 build = "tclsh tests/cases/faults/scan_enable_low.tcl build/pipes4/final.v"
-command = "make check-scan DB=build/pipes4/final.odb CHECKS_DIR=build/pipes4/checks DESIGN_JSON=derivatives/pipes4/design.json STAGE=final"
+command = "make check-scan DB=build/pipes4/final.odb CHECKS_DIR=build/pipes4/checks DESIGN_JSON=derivatives/pipes4/design.json STAGE=final FLOW_SETTINGS=derivatives/pipes4/settings.tcl"
 says = "SCAN SHIFT FAILED"
 needs = ["build/pipes4/final.v"]
 
 [[fault]]
 patch = "tests/cases/faults/commit_hold_reset.patch"
 build = "make pipes4-rtl"
-command = "make check-four-state DB=build/pipes4/final.odb CHECKS_DIR=build/pipes4/checks DESIGN_JSON=derivatives/pipes4/design.json STAGE=final"
+command = "make check-four-state DB=build/pipes4/final.odb CHECKS_DIR=build/pipes4/checks DESIGN_JSON=derivatives/pipes4/design.json STAGE=final FLOW_SETTINGS=derivatives/pipes4/settings.tcl"
 says = "FOUR STATE FAILED"
 
 [[fault]]
 patch = "tests/cases/faults/loop_period_cut.patch"
-command = "make check-loops DB=build/pipes4/final.odb CHECKS_DIR=build/pipes4/checks DESIGN_JSON=derivatives/pipes4/design.json STAGE=final"
+command = "make check-loops DB=build/pipes4/final.odb CHECKS_DIR=build/pipes4/checks DESIGN_JSON=derivatives/pipes4/design.json STAGE=final FLOW_SETTINGS=derivatives/pipes4/settings.tcl"
 says = "LOOP SLACK FAILED"
 needs = ["build/pipes4/final.odb", "build/pipes4/final.spef"]
 
 [[fault]]
 name = "halve_cells"
 build = "DB=build/pipes4/final.odb openroad -no_splash -exit tests/cases/faults/halve_cells.tcl"
-command = "make check-cells PLANNED_CELLS=64000 DB=build/pipes4/final.odb CHECKS_DIR=build/pipes4/checks DESIGN_JSON=derivatives/pipes4/design.json STAGE=final"
+command = "make check-cells PLANNED_CELLS=64000 DB=build/pipes4/final.odb CHECKS_DIR=build/pipes4/checks DESIGN_JSON=derivatives/pipes4/design.json STAGE=final FLOW_SETTINGS=derivatives/pipes4/settings.tcl"
 says = "PLACED CELLS FAILED"
 needs = ["build/pipes4/final.odb"]
 
 [[fault]]
 name = "hardened_block"
 build = "DB=build/pipes4/final.odb openroad -no_splash -exit tests/cases/faults/hardened_block.tcl"
-command = "make check-cells PLANNED_CELLS=64000 DB=build/pipes4/final.odb CHECKS_DIR=build/pipes4/checks DESIGN_JSON=derivatives/pipes4/design.json STAGE=final"
+command = "make check-cells PLANNED_CELLS=64000 DB=build/pipes4/final.odb CHECKS_DIR=build/pipes4/checks DESIGN_JSON=derivatives/pipes4/design.json STAGE=final FLOW_SETTINGS=derivatives/pipes4/settings.tcl"
 says = "need flat timing across the levels"
 needs = ["build/pipes4/final.odb"]
 
 [[fault]]
 name = "slvt_share"
 build = "DB=build/pipes4/final.odb openroad -no_splash -exit tests/cases/faults/slvt_share.tcl"
-command = "make check-floorplan DB=build/pipes4/final.odb CHECKS_DIR=build/pipes4/checks DESIGN_JSON=derivatives/pipes4/design.json STAGE=final"
+command = "make check-floorplan DB=build/pipes4/final.odb CHECKS_DIR=build/pipes4/checks DESIGN_JSON=derivatives/pipes4/design.json STAGE=final FLOW_SETTINGS=derivatives/pipes4/settings.tcl"
 says = "more than 32%"
 needs = ["build/pipes4/final.odb"]
 
 [[fault]]
 name = "release_model"
 build = "cp views/rate_estimator_ff.lib build/pipes4/views/rate_estimator_pipes4_ff.lib"
-command = "make check-model-arrival DB=build/pipes4/final.odb CHECKS_DIR=build/pipes4/checks MODEL=build/pipes4/views/rate_estimator_pipes4_ff.lib"
+command = "make check-model-arrival DB=build/pipes4/final.odb CHECKS_DIR=build/pipes4/checks FLOW_SETTINGS=derivatives/pipes4/settings.tcl MODEL=build/pipes4/views/rate_estimator_pipes4_ff.lib"
 says = "MODEL ARRIVAL FAILED"
 needs = ["build/pipes4/final.odb", "build/pipes4/final.spef", "build/pipes4/views/rate_estimator_pipes4_ff.lib"]
