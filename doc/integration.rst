@@ -365,3 +365,27 @@ read, because the output nets' reduced parasitics otherwise keep the load and th
 The abstract and timing models of release 1.1 are committed in ``views_eco1/``, and ``make eco1-views-commit``
 copies them there. The ECO's sign-off compares them with the ones just built, and ``views/`` keeps those of release
 1.0.
+
+The four-pipe derivative (release 2.0, in work) has its own outline, 155.790 by 248.400 um, and its own views. So that
+a top-level library can hold it beside release 1.1, its views carry the cell name ``rate_estimator_pipes4``: the GDS
+top cell, the LEF macro and its ``FOREIGN`` name, the Liberty cell and the libraries ``rate_estimator_pipes4_ss`` and
+``rate_estimator_pipes4_ff``, the netlist module, the SPEF design and the SDC's ``current_design``. The RTL top stays
+``rate_estimator``, so the shared scripts write the views under that name into ``build/pipes4/views_raw``, the timing
+models by ``eco/eco1/timing_model.tcl`` as for release 1.1, and ``make pipes4-views`` renames them into
+``build/pipes4/views`` with ``derivatives/pipes4/views.py``. The script changes only the lines that name the cell
+(three in the LEF, two in each Liberty file, one each in the netlist, SPEF and SDC), fails unless it finds exactly
+those, and checks that the renamed GDS holds the same number of cells under the new top cell. Every other line is
+copied as written, so the views differ from the built ones only in the name. The abstract and timing models are
+committed in ``views_pipes4/`` (``make pipes4-views-commit``), and the derivative's sign-off compares them with the
+ones just built.
+
+=====================================  =====================================  ========================================
+View                                   Release 1.1 (``build/eco1/views``)     Derivative (``build/pipes4/views``)
+=====================================  =====================================  ========================================
+Layout                                 ``rate_estimator.gds``                 ``rate_estimator_pipes4.gds``
+Abstract                               ``rate_estimator.lef``                 ``rate_estimator_pipes4.lef``
+Timing models                          ``rate_estimator_ss.lib``, ``_ff``     ``rate_estimator_pipes4_ss.lib``, ``_ff``
+Netlist                                ``rate_estimator.v``                   ``rate_estimator_pipes4.v``
+Parasitics                             ``rate_estimator.spef``                ``rate_estimator_pipes4.spef``
+Constraints                            ``rate_estimator_func.sdc`` and scan   ``rate_estimator_pipes4_func.sdc`` and scan
+=====================================  =====================================  ========================================

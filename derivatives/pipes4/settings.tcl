@@ -2,8 +2,7 @@
 # Only what differs from release 1.0 is set here.
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/pipes4"}]
-# The shared view scripts write into views_raw under the RTL top's name; make pipes4-views renames them into views
-set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views_raw"}]
+set views_dir $build_dir/views
 
 # Floorplan. The core is fixed at the derivative's RTL freeze, derived as for release 1.0: the scan netlist's
 # 7,736 um2 of cells and 12,810 um2 of macros at 56% utilization and a height of 1.6 times the width, rounded up to
