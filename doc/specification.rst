@@ -809,8 +809,8 @@ Four-pipe derivative (release 2.0)
 Releases 1.0 and 1.1 have three cost pipes and accept one full query every five cycles. The specification's headline
 rate is one full query every four cycles, which needs a fourth pipe. Release 2.0 is the derivative with four pipes,
 for encoder cores that need that rate. Releases 1.0 and 1.1 stay as released, buildable and signed off, and remain
-the product for cores that can live with five cycles. The derivative is in work: this section gives its design and
-its first full pass, and its closure and release follow.
+the product for cores that can live with five cycles. The derivative is in work: this section gives its design, its
+first full pass and its RTL freeze, and its closure and release follow.
 
 Change
 ~~~~~~
@@ -878,7 +878,24 @@ Scaled by the ratio of placed to synthesized cells of release 1.0 (57,115 to 49,
 about 64,000 cells, and the placed-cell check holds the count to 64,000 within 25%. The limits hold it under
 128,000. The placed figures by class are in the run record and in the table below.
 
-PLACED_TABLE
+The cells at the first synthesis (r23) and as placed and routed in the first full pass (r23, final database):
+
+========================  ===========  ======  ======================================================
+Cells                     Synthesis    Placed  Added by
+========================  ===========  ======  ======================================================
+Logic, with clock gates   48,803       43,885  synthesis (synthesis buffers removed in placement)
+Flops                     7,938        7,938   synthesis, swapped to scan flops at the floorplan
+Port buffers                           701     global placement
+Placement repair buffers               3,354   timing-driven global placement
+Other repair buffers                   870     resize, clock tree, global routing and ECO repair
+Clock tree cells                       1,970   clock tree and the branch balancing
+Hold buffers                           5,178   hold repair at the clock tree, global routing and ECO
+Tie cells                              16      synthesis, one for each load from the clock tree stage
+Total                     56,741       63,912
+========================  ===========  ======  ======================================================
+
+The synthesis count includes the nine macros; sign-off counts 56,732 synthesized cells without them. The placed
+count is 0.1% under the planned 64,000.
 
 Outline
 ~~~~~~~
@@ -929,7 +946,19 @@ final database and compares its FF model with the earliest arrivals.
 RTL freeze
 ~~~~~~~~~~
 
-RTL_FREEZE
+The derivative's RTL is frozen at commit 261fd26: the ECO 1 copy of ``rtl/`` with ``derivatives/pipes4/rtl.patch``,
+which sets ``COST_PIPES`` = 4 and nothing else. The outline is fixed with it, at a core of 151.470 by 244.080 um and
+a die of 155.790 by 248.400 um (38,698 um2), in ``derivatives/pipes4/settings.tcl`` and in the ``die_area_um2`` goal of
+``signoff/rate_estimator_pipes4.toml``.
+
+The first full pass (run record *Four-pipe derivative: first full pass*, r23) calls for no RTL change. Placed with
+ideal clocks, setup at SS was +13.0 ps, and its worst path runs in the update unit, not in a pipe or the
+accumulator. The fourth pipe created no long path. On the final database the worst setup at SS into the pipes'
+registers is +139.3 ps (release 1.0 at r22: +94.7 ps), into the accumulator's +12.3 ps (+16.5 ps), into the query
+unit's +63.9 ps (+84.2 ps) and into the update unit's +9.9 ps (+23.4 ps). The worst paths run from a working macro
+into the update unit, and their cause is the macro's clock arrival. Its misses (one clock pin's slew, the FF model at two outputs, and setup 0.1 ps under the
++10 ps margin) are matters of the clock tree and the port drivers, for the derivative's closure. A further RTL change
+needs a reason from a report, a review or a failing test.
 
 Sizes and margins
 -----------------

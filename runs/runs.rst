@@ -220,3 +220,14 @@ A routed run gives the final stage's timing instead, with extracted parasitics a
      - 0 router, 0 judged deck markers
      - 7,542
      - 57,117 (1.0: 57,115)
+   * - r23-pipes4-first-pass
+     - 261fd26 (flow), 8f0d461 and eb19009 (views and sign-off)
+     - four-pipe derivative from a clean checkout to GDS, views and its whole sign-off: SIGNOFF OPEN (clock slew at
+       one pin, FF model at two outputs, no record)
+     - +9.9
+     - 0
+     - +8.6
+     - 0
+     - 0 router, 0 judged deck markers
+     - 8,481
+     - 63,912 (51,823 logic)
