@@ -128,6 +128,11 @@ FF model against arrival    Within 15 ps                Not met: 15.2 ps at ``dm
 Power on the workload, TT   Reported                    80.3 mW (macros 60.3 mW)
 ==========================  ==========================  ===================================================
 
+After the whole run, a planted fault for the rename script was added to the configuration (``view_name_twice``: the
+raw abstract names its macro twice), and ``signoff run signoff/rate_estimator_pipes4.toml --only faults`` on the same
+build ended ``OPEN faults 7 of 8 items passed``: ``view_name_twice`` passed (``the command exited with 1 and printed
+'VIEWS FAILED'``), the six own-check faults passed as in the whole run, and ``release_model`` stayed open.
+
 The own checks: ``SCAN SHIFT PASSED: 16 chains, 7938 flops``, ``FOUR STATE PASSED: 1276 cycles from the end of reset
 with known control outputs``, ``LOOP SLACK PASSED``, ``PLACED CELLS PASSED``, ``CHECK LAYOUT PASSED`` (``Core 151.47 x
 244.08 um, aspect 1.611, utilization 57.6%``, ``SLVT cells 423 of 63912 (0.7%)``), and ``MODEL ARRIVAL FAILED: 2 of

@@ -205,3 +205,10 @@ build = "cp views/rate_estimator_ff.lib build/pipes4/views/rate_estimator_pipes4
 command = "make check-model-arrival DB=build/pipes4/final.odb CHECKS_DIR=build/pipes4/checks FLOW_SETTINGS=derivatives/pipes4/settings.tcl MODEL=build/pipes4/views/rate_estimator_pipes4_ff.lib"
 says = "MODEL ARRIVAL FAILED"
 needs = ["build/pipes4/final.odb", "build/pipes4/final.spef", "build/pipes4/views/rate_estimator_pipes4_ff.lib"]
+
+[[fault]]
+name = "view_name_twice"
+build = "python3 tests/cases/faults/view_name_twice.py build/pipes4/views_raw/rate_estimator.lef"
+command = "python3 derivatives/pipes4/views.py build/pipes4/views_raw/rate_estimator.lef build/pipes4/views_fault.lef"
+says = "VIEWS FAILED"
+needs = ["build/pipes4/views_raw/rate_estimator.lef"]
