@@ -280,7 +280,7 @@ hand-off views.
        ECO 1 and the derivative in turn, about five hours with the detailed routes one after another, because two at
        once need more than the machine's memory.
      - The release run record of 2.0, with each stage's start and end; not yet run. The derivative's first full pass
-       (r23) ran ``make pipes4`` and ``signoff run signoff/rate_estimator_pipes4.toml`` from a clean checkout
+       (r23) built it from a clean checkout to GDS and ran its views, whole sign-off and own checks in that checkout
    * - D3
      - The derivative's views under the cell name ``rate_estimator`` collide with those of release 1.1 in any
        top-level library that holds both: two MACRO definitions of about 152.3 by 241.9 um and 155.8 by 248.4 um, two

@@ -632,7 +632,8 @@ that the table does not list read as 0 and ignore writes.
      - ID
      - RO
      - cfg
-     - 0x5245_0000 plus the number of cost pipes in bits 3:0, 0x5245_0003 with the three that the block has
+     - 0x5245_0000 plus the number of cost pipes in bits 3:0: 0x5245_0003 in releases 1.0 and 1.1, which have three,
+       and 0x5245_0004 in the four-pipe derivative
    * - 0x004
      - CONTROL
      - RW
@@ -684,11 +685,12 @@ cleared, only when ``axil_wstrb[0]`` is set.
 Service
 -------
 
-The block has three cost pipes. Without contention a query's last beat is transferred at most 13 edges after the
-edge that accepted it, with ``cost_ready`` high, and the design takes exactly 13. Contention means a refresh or
-tile-start copy, results queued ahead of the query, or ``cost_ready`` low.
+Releases 1.0 and 1.1 have three cost pipes. Without contention a query's last beat is transferred at most 13 edges
+after the edge that accepted it, with ``cost_ready`` high, and the design takes exactly 13. Contention means a refresh
+or tile-start copy, results queued ahead of the query, or ``cost_ready`` low. The four-pipe derivative takes 12.
 
-With ``cost_ready`` high the block accepts one full query every five cycles within a superblock. ``query_ready``
+With ``cost_ready`` high the block accepts one full query every five cycles within a superblock, and the four-pipe
+derivative one every four. ``query_ready``
 works on credits, and a query is accepted only while the results queued plus the queries in flight are fewer than
 three. A result's credit returns when its last beat enters the cost port register, one edge before the beat is
 transferred.

@@ -935,9 +935,9 @@ Build
 ``VARIANT`` empty, which is the default, nothing is read and releases 1.0 and 1.1 are built as before.
 
 The hand-off views carry the cell name ``rate_estimator_pipes4``, because two products under one cell name would
-collide in a top-level library. The shared view scripts write them under the RTL top's name into
-``build/pipes4/views_raw``, the timing models by ``eco/eco1/timing_model.tcl`` as those of release 1.1, one corner a
-session, and ``derivatives/pipes4/views.py`` renames the GDS top cell, the LEF macro, the Liberty library and cell,
+collide in a top-level library. The shared view scripts write them under the RTL top's name, the timing models by
+``eco/eco1/timing_model.tcl`` as those of release 1.1, one corner a session, make moves them into
+``build/pipes4/views_raw``, and ``derivatives/pipes4/views.py`` renames the GDS top cell, the LEF macro, the Liberty library and cell,
 the netlist module, the SPEF design and the SDC's current design into ``build/pipes4/views``. It fails unless it
 finds exactly the expected name lines, and changes no other line. ``make pipes4-views-commit`` copies the abstract
 and the timing models into ``views_pipes4/``. ``make pipes4-own-checks`` runs the own checks on the derivative's
