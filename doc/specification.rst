@@ -682,6 +682,10 @@ copy and drain phases ``op_refresh`` is set exactly when the held beat is a supe
 refutes the false claim that a refresh never reaches the copy phase, with a trace of 330 cycles. No test at the ports
 can catch this mutant, and it stays listed as a survivor.
 
+On the four-pipe derivative's RTL the tool's draw caught 30 of 30 mutants and 19 of 20 control mutants, both in the
+sign-off of its first full pass (r23) and in a run on the patched RTL at commit 261fd26, and coverage was 100% of 963
+lines and 532 branches. The one survivor is the context unit's reset term above, with the same argument.
+
 Runs on the netlists are not part of these results.
 
 ECO 1: registered handshake outputs
