@@ -912,8 +912,8 @@ rows (2.16 um), the core is 151.470 by 244.080 um, at 55.6% utilization and an a
 of 2.16 um on each side the die is 155.790 by 248.400 um, 38,698 um2. The two macro columns are 193.68 um tall, which
 leaves a north band of 50.40 um above them.
 
-The outline is set in ``derivatives/pipes4/settings.tcl`` and held as a ``die_area_um2`` goal of 38,698 um2 in
-``signoff/rate_estimator_pipes4.toml``.
+The outline is set in ``derivatives/pipes4/settings.tcl`` and held as a ``die_area_um2`` goal of 38,698 to 38,699 um2
+in the locked limits, ``signoff/rate_estimator_pipes4.limits.toml``.
 
 Floorplan
 ~~~~~~~~~
@@ -952,8 +952,8 @@ RTL freeze
 
 The derivative's RTL is frozen at commit 261fd26: the ECO 1 copy of ``rtl/`` with ``derivatives/pipes4/rtl.patch``,
 which sets ``COST_PIPES`` = 4 and nothing else. The outline is fixed with it, at a core of 151.470 by 244.080 um and
-a die of 155.790 by 248.400 um (38,698 um2), in ``derivatives/pipes4/settings.tcl`` and in the ``die_area_um2`` goal of
-``signoff/rate_estimator_pipes4.toml``.
+a die of 155.790 by 248.400 um (38,698 um2), in ``derivatives/pipes4/settings.tcl`` and in the locked ``die_area_um2`` goal of
+``signoff/rate_estimator_pipes4.limits.toml``.
 
 The first full pass (run record *Four-pipe derivative: first full pass*, r23) calls for no RTL change. Placed with
 ideal clocks, setup at SS was +13.0 ps, and its worst path runs in the update unit, not in a pipe or the

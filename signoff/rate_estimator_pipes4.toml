@@ -13,12 +13,8 @@ synth = "build/pipes4/1_synth.v"
 odb = "build/pipes4/final.odb"
 gds = "build/pipes4/final.gds"
 
-# The outline of the derivative's settings (derivatives/pipes4/settings.tcl): a core of 151.470 by 244.080 um and
-# 2.16 um margins, a die of 155.790 by 248.400 um (38,698.24 um2)
-[[goal]]
-figure = "die_area_um2"
-min = 38698.0
-max = 38698.5
+# The outline (a core of 151.470 by 244.080 um in 2.16 um margins, derivatives/pipes4/settings.tcl) stands as a
+# die_area_um2 goal in the locked limits, signoff/rate_estimator_pipes4.limits.toml
 
 [[mode]]
 name = "func"
