@@ -198,6 +198,112 @@ proc rehang_far_flops {max_distance} {
 }
 rehang_far_flops $clock_sink_max_distance
 
+# Return the flops whose clock pins hang on trunk nets, which drive two or more tree buffers, as pairs of pin and net
+proc trunk_sinks {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set buffers 0
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_tree_buffer $inst]} {
+        incr buffers
+      } elseif {[is_flop $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops $iterm
+      }
+    }
+    if {$buffers >= 2} {
+      foreach iterm $flops {
+        lappend found [list $iterm $net]
+      }
+    }
+  }
+  return $found
+}
+
+# Move each flop that the tree builder left on a trunk net to the nearest leaf net of the same tree, or, where no leaf
+# lies within the distance, give it a leaf buffer of its own beside it. Sink clustering makes a cluster of a flop
+# that lies apart from the others and connects such a one-flop cluster to the trunk without a leaf buffer, so that it
+# hangs at the end of a long trunk wire (four-pipe derivative r23: u_query_unit.accepted, 60 um south of its trunk
+# buffer and 28 um from the nearest leaf buffer of its tree, with a clock slew of 87.8 ps).
+proc hang_trunk_sinks {max_distance} {
+  set block [ord::get_db_block]
+
+  # Find the leaf nets of each tree, driven by a tree buffer with flops and nothing else among their loads
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+      continue
+    }
+    set flops 0
+    set other 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr flops
+      } else {
+        incr other
+      }
+    }
+    if {$flops > 0 && $other == 0} {
+      dict lappend leaves [lindex [tree_root $net] 0] $net
+    }
+  }
+
+  set sinks [trunk_sinks]
+  set moved 0
+  set buffered 0
+  foreach entry $sinks {
+    lassign $entry iterm net
+    set inst [$iterm getInst]
+    set root [lindex [tree_root $net] 0]
+    set best ""
+    set best_distance 1e9
+    foreach candidate [expr {[dict exists $leaves $root] ? [dict get $leaves $root] : {}}] {
+      set distance [driver_distance $iterm $candidate]
+      if {$distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    if {$best ne "" && $best_distance <= $max_distance} {
+      $iterm connect $best
+      puts [format "Clock pin of %s moved from trunk net %s to leaf net %s (%.1f um)" [$inst getName] [$net getName] \
+        [$best getName] $best_distance]
+      incr moved
+    } else {
+      set name "clkbuf_own_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]"
+      set leaf [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::clock_buffers 0]] $name]
+      lassign [$inst getLocation] x y
+      $leaf setLocation $x $y
+      $leaf setPlacementStatus PLACED
+      [$leaf findITerm A] connect $net
+      set output [odb::dbNet_create $block ${name}_out]
+      $output setSigType CLOCK
+      [$leaf findITerm Y] connect $output
+      $iterm connect $output
+      puts [format "Clock pin of %s on trunk net %s gets a leaf buffer of its own (nearest leaf %.1f um)" \
+        [$inst getName] [$net getName] $best_distance]
+      incr buffered
+    }
+  }
+  puts "Flops on trunk nets: [llength $sinks], moved to a leaf: $moved, given a leaf buffer: $buffered"
+}
+if {$clock_trunk_sinks_to_leaves} {
+  hang_trunk_sinks $clock_sink_max_distance
+}
+puts "Flops on trunk nets after the tree: [llength [trunk_sinks]]"
+
 # Return the clock port behind a net of the tree, through the port buffer and the tree's buffers, or "" where a
 # clock gate lies between
 proc tree_port {net} {
@@ -373,28 +479,45 @@ dict for {column members} $columns {
   foreach member $members {
     lassign $member inst x y
     set name [string map {. _} [$inst getName]]_clkbuf
-    [$inst findITerm clk] connect [create_buffer $clock_delay_buffer $name $x $y $net]
+    [$inst findITerm clk] connect [create_buffer $macro_clock_pin_buffer $name $x $y $net]
     dict lappend column_pins $column [get_pins [$inst getName]/clk]
   }
 }
 set macro_pins [concat {*}[dict values $column_pins]]
 
-# Check each column against the target before padding. A column that cannot reach it must still lead its flops.
+# Set each column's target: the advance ahead of the mean of all registers of clk, or of the flops that capture the
+# column's SRAM outputs
 estimate_parasitics -placement
-set register_mean [expr {$target + $macro_clock_advance}]
+set column_targets {}
+dict for {column pins} $column_pins {
+  if {$macro_clock_reference eq "captures"} {
+    set outputs [get_pins -of_objects [get_cells -of_objects $pins] -filter "direction==output"]
+    set flops [get_cells -of_objects [get_fanout -from $outputs -endpoints_only -flat] -filter "ref_name!~fakeram*"]
+    set captures [get_pins -of_objects $flops -filter "is_register_clock==1"]
+    set reference [mean_latency clk $captures ss]
+    puts [format "SRAM column %s: %d capturing flops, mean %.1f ps at SS" $column [llength $captures] $reference]
+  } else {
+    set reference [expr {$target + $macro_clock_advance}]
+  }
+  dict set column_targets $column [expr {$reference - $macro_clock_advance}]
+}
+
+# Check each column against its target before padding. A column that cannot reach it must still lead its flops.
 dict for {column pins} $column_pins {
   set latency [mean_latency clk $pins ss]
+  set column_target [dict get $column_targets $column]
+  set register_mean [expr {$column_target + $macro_clock_advance}]
   puts [format "SRAM column %s from %s: %.1f ps at SS" $column [$tap getName] $latency]
   if {$latency >= $register_mean} {
     error [format "SRAM column %s comes %.1f ps after its flops" $column [expr {$latency - $register_mean}]]
-  } elseif {$latency > $target} {
+  } elseif {$latency > $column_target} {
     puts [format "Warning: SRAM column %s leads its flops by %.1f ps only" $column [expr {$register_mean - $latency}]]
   }
 }
 
-# Pad each column with delay buffers up to the target
+# Pad each column with delay buffers up to its target
 proc column_error {column} {
-  return [expr {[mean_latency clk [dict get $::column_pins $column] ss] - $::target}]
+  return [expr {[mean_latency clk [dict get $::column_pins $column] ss] - [dict get $::column_targets $column]}]
 }
 dict for {column input} $column_inputs {
   lassign [[$block findInst macro_clock_${column}_1] getLocation] x y

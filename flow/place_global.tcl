@@ -245,6 +245,90 @@ foreach bterm [$block getBTerms] {
 }
 puts "Buffered ports: $buffered of $ports"
 
+# Return the chain of inverters and buffers between a port buffer's input and the register behind it, port side
+# first, with the count of the chain's nets that have loads besides the chain, or "" where logic lies between
+proc port_chain {port_buffer} {
+  set chain {}
+  set shared 0
+  set net [[$port_buffer findITerm A] getNet]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      return [list $chain $shared $inst $net]
+    }
+    if {![regexp {^(INV|BUF|HB)} $master]} {
+      return ""
+    }
+    if {[llength [$net getITerms]] > 2 || [llength [$net getBTerms]] > 0} {
+      incr shared
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Give each output port whose register drives it through inverters or buffers that also drive other loads a copy of
+# that chain of its own, fed from the register's output, beside the original cells. The shared load spread a port's
+# early and late arrivals apart at FF, so that the block's FF model lay over 15 ps from the earliest arrival
+# (four-pipe derivative r23: dma_out_valid and query_ready, each behind an INVx1 with six other loads).
+proc own_port_paths {} {
+  set block [ord::get_db_block]
+  set copied 0
+  set chains 0
+  set at_register {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::port_buffer} {
+      continue
+    }
+    set port_buffer [$driver getInst]
+    set found [port_chain $port_buffer]
+    if {$found eq ""} {
+      continue
+    }
+    lassign $found chain shared register register_net
+    if {$shared == 0} {
+      continue
+    }
+    if {[llength $chain] == 0} {
+      lappend at_register [$bterm getName]
+      continue
+    }
+    set base "port_path_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"
+    set net $register_net
+    set index 0
+    foreach inst [lreverse $chain] {
+      incr index
+      set copy [odb::dbInst_create $block [$inst getMaster] ${base}_$index]
+      lassign [$inst getLocation] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $net
+      set net [odb::dbNet_create $block ${base}_${index}_out]
+      [$copy findITerm Y] connect $net
+      incr copied
+    }
+    set input [$port_buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    incr chains
+  }
+  puts "Outputs given a driver chain of their own: $chains ($copied cells)"
+  puts "Outputs whose register output is shared with no cell between: [llength $at_register] $at_register"
+}
+if {$own_port_paths} {
+  own_port_paths
+}
+
 # Connect the supplies of the buffers that placement added
 global_connect
 

@@ -80,6 +80,9 @@ set channel_mouth_depth 10.8
 set pins_horizontal_layer M4
 set pins_vertical_layer M5
 set port_buffer BUFx2_ASAP7_75t_L
+# Give each output that a register drives through inverters or buffers shared with other loads a copy of that chain
+# of its own, when the ports are buffered (0: leave the sharing)
+set own_port_paths 0
 
 # Power grid
 set followpin_width 0.018
@@ -116,9 +119,16 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_buffers_max 24
 # Move a flop that hangs farther than this from its leaf buffer to a nearer leaf of its tree
 set clock_sink_max_distance 40
+# Move each flop that the tree builder left on a trunk net (one that drives two or more tree buffers) to a leaf of its
+# tree, or give it a leaf buffer of its own (0: leave it)
+set clock_trunk_sinks_to_leaves 0
 set macro_clock_advance 80
 set macro_clock_repeater BUFx12_ASAP7_75t_L
 set macro_clock_repeater_distance 60
+# The buffer beside each SRAM clock pin, and the flops that the SRAM clock leads by the advance: the mean of all
+# registers of clk (registers) or of each column's capturing flops (captures)
+set macro_clock_pin_buffer $clock_delay_buffer
+set macro_clock_reference registers
 # Repair hold to 10 ps above zero, because the block's hold reads 4 to 6 ps worse in flat timing at the top than
 # alone, and the placement estimate of the short hold paths is a few ps off the extracted wires
 set hold_margin 10
