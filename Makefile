@@ -9,7 +9,7 @@ SHELL := /bin/bash
 LOGS := $(BUILD_DIR)/logs
 PLACED := $(BUILD_DIR)/6_place_detail.odb
 
-.PHONY: synth floorplan power place-global resize place timing congestion ci-flow check-layout early picture ci \
+.PHONY: synth floorplan power place-global resize place timing clock-report congestion ci-flow check-layout early picture ci \
 	ci-function ci-function-eco1 ci-layout ci-function-pipes4 ci-layout-pipes4 layout-picture clean-flow
 
 # Flow stages, each with its checkpoint
@@ -44,6 +44,16 @@ $(PLACED): $(BUILD_DIR)/5_resize.odb $(call src,flow/place_detail.tcl) $(FLOW_CO
 # Timing at SS and FF after placement
 timing: $(PLACED) $(call src,flow/report.tcl)
 	$(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/report.log
+
+# Clocks at the clock tree (placement estimate), after detailed routing and final (extracted): the worst clock slew,
+# the flops on trunk nets and each SRAM's clock against its capturing flops
+clock-report: $(call src,scripts/clock_report.tcl)
+	@mkdir -p $(BUILD_DIR)/checks
+	DB=$(BUILD_DIR)/7_cts.odb $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD_DIR)/checks/clock_report_7_cts.log
+	DB=$(BUILD_DIR)/9_route_detail.odb SPEF=$(BUILD_DIR)/9_route_detail.spef $(OPENROAD) scripts/clock_report.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/checks/clock_report_9_route_detail.log
+	DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final.spef $(OPENROAD) scripts/clock_report.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/checks/clock_report_final.log
 
 # Global-route congestion of the placed design
 congestion: $(PLACED) $(call src,flow/congestion.tcl)
@@ -109,7 +119,7 @@ include mk/pipes4.mk
 # The stamp of a source file (flow/settings.mk)
 $(STAMPS)/%.md5: FORCE
 	@mkdir -p $(dir $@)
-	@md5sum $* | cmp -s - $@ || md5sum $* > $@
+	@md5sum $* | cmp -s - $@ || { md5sum $* > $@.$$$$ && mv $@.$$$$ $@; }
 
 .PHONY: FORCE
 FORCE:

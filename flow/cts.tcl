@@ -496,10 +496,10 @@ dict for {column pins} $column_pins {
     set captures [get_pins -of_objects $flops -filter "is_register_clock==1"]
     set reference [mean_latency clk $captures ss]
     puts [format "SRAM column %s: %d capturing flops, mean %.1f ps at SS" $column [llength $captures] $reference]
+    dict set column_targets $column [expr {$reference - $macro_clock_advance}]
   } else {
-    set reference [expr {$target + $macro_clock_advance}]
+    dict set column_targets $column $target
   }
-  dict set column_targets $column [expr {$reference - $macro_clock_advance}]
 }
 
 # Check each column against its target before padding. A column that cannot reach it must still lead its flops.

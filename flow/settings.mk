@@ -14,6 +14,9 @@ CONSTRAINTS := constraints/func.sdc constraints/scan_shift.sdc
 
 YOSYS := TMPDIR=/tmp yosys
 OPENROAD := openroad -no_splash -exit
+# Every session that routes in detail holds this lock, so that two builds side by side (make signoff) never run two
+# detailed routers at once: each takes up to 26 GB of the machine's 47 GB
+ROUTE_LOCK := flock build/route.lock
 export BUILD_DIR FLOW_SETTINGS
 
 # Source files enter the stage rules through stamps under the build folder, each rewritten only when its file's
