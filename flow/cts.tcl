@@ -441,12 +441,17 @@ set root_net [odb::dbNet_create $block macro_clock]
 $root_net setSigType CLOCK
 [$root findITerm Y] connect $root_net
 
-# Group the SRAM clock pins by macro column
+# Group the SRAM clock pins by macro column, or give each macro a group of its own
 set columns {}
 foreach entry $macro_clocks {
   set inst [lindex $entry 0]
   lassign [[$inst findITerm clk] getAvgXY] found x y
-  dict lappend columns [expr {round([ord::dbu_to_microns $x] / 20.0)}] [list $inst $x $y]
+  if {$macro_clock_group eq "macro"} {
+    set group [string map {. _} [$inst getName]]
+  } else {
+    set group [expr {round([ord::dbu_to_microns $x] / 20.0)}]
+  }
+  dict lappend columns $group [list $inst $x $y]
 }
 
 # Run a chain of repeaters from the root to the middle of each column, no wire longer than the repeater distance,

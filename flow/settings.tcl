@@ -129,6 +129,8 @@ set macro_clock_repeater_distance 60
 # registers of clk (registers) or of each column's capturing flops (captures)
 set macro_clock_pin_buffer $clock_delay_buffer
 set macro_clock_reference registers
+# Run one repeater chain to the middle of each macro column (column), or one to each macro (macro)
+set macro_clock_group column
 # Repair hold to 10 ps above zero, because the block's hold reads 4 to 6 ps worse in flat timing at the top than
 # alone, and the placement estimate of the short hold paths is a few ps off the extracted wires
 set hold_margin 10

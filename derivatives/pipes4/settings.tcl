@@ -14,9 +14,12 @@ set core_height 244.080
 # u_query_unit.accepted, clock slew 87.8 ps): move it to a leaf of its tree.
 set clock_trunk_sinks_to_leaves 1
 
-# SRAM clocks. A BUFx4 beside an SRAM clock pin (25 fF) read 83 ps at the clock tree and 137 ps routed (r23,
-# u_cdf_work_lo), which put the working macro's clock 16 ps ahead of its capturing flops where the plan has 80: drive
-# each pin with a BUFx12, and lead each column's own capturing flops.
+# SRAM clocks. In r23 one BUFx12 in the middle of each macro column drove the four pin buffers over about 300 um of
+# wire, which the clock tree stage estimated at 83 ps to u_cdf_work_lo's pin buffer (a BUFx4, 25 fF) and which routed
+# at 137 ps, so that the working macro's clock led its capturing flops by 15 ps where the plan has 80. Global routing
+# put that wire partly on M2 and read it later still. Run a chain of repeaters to each macro, end it with a BUFx12 at
+# the pin, and lead each macro's own capturing flops.
+set macro_clock_group macro
 set macro_clock_pin_buffer BUFx12_ASAP7_75t_L
 set macro_clock_reference captures
 
