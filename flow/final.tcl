@@ -3,7 +3,8 @@
 source flow/open.tcl
 source flow/stage_report.tcl
 source flow/clock_branches.tcl
-open_stage 11_eco_hold
+# The last ECO stage: the second round, or the setup ECO where the build adds it (FINAL_INPUT)
+open_stage [expr {[info exists ::env(FINAL_INPUT)] && $::env(FINAL_INPUT) ne "" ? $::env(FINAL_INPUT) : "11_eco_hold"}]
 set block [ord::get_db_block]
 
 # Fill the gaps in the rows with filler cells. Decap cells are left out, because their M1 obstructions break spacing

@@ -7,6 +7,7 @@ DESIGN := rate_estimator
 BUILD_DIR := build/flow
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW_SETTINGS :=
+FINAL_INPUT :=
 else
 include derivatives/$(VARIANT)/settings.mk
 endif
@@ -17,7 +18,7 @@ OPENROAD := openroad -no_splash -exit
 # Every session that routes in detail holds this lock, so that two builds side by side (make signoff) never run two
 # detailed routers at once: each takes up to 26 GB of the machine's 47 GB
 ROUTE_LOCK := flock build/route.lock
-export BUILD_DIR FLOW_SETTINGS
+export BUILD_DIR FLOW_SETTINGS FINAL_INPUT
 
 # Source files enter the stage rules through stamps under the build folder, each rewritten only when its file's
 # content changes, so that a stage is redone when an input's content changes and not when its date does

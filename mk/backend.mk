@@ -11,13 +11,14 @@ GDS := $(BUILD_DIR)/final.gds
 VIEWS_DIR := $(BUILD_DIR)/views
 PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: cts route-global route-detail eco eco-hold final gds views
+.PHONY: cts route-global route-detail eco eco-hold eco-setup final gds views
 
 cts: $(CTS_DB)
 route-global: $(GLOBAL_ROUTED)
 route-detail: $(ROUTED)
 eco: $(ECO_DB)
 eco-hold: $(ECO_HOLD_DB)
+eco-setup: $(ECO_SETUP_DB)
 final: $(FINAL)
 gds: $(GDS)
 
@@ -30,11 +31,12 @@ $(GLOBAL_ROUTED): $(CTS_DB) $(call src,flow/route_global.tcl flow/stage_report.t
 $(ROUTED): $(GLOBAL_ROUTED) $(call src,flow/route_detail.tcl) $(FLOW_COMMON)
 	$(ROUTE_LOCK) $(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(LOGS)/9_route_detail.log
 
-# Run an ECO stage in up to three sessions. An attempt that stops on a pin without an access point (DRT-1231) names
-# its cell in the stage's access file, and the next session frees that cell's wires before routing.
+# Run an ECO stage in up to five sessions. An attempt that stops on a pin without an access point (DRT-1231) names
+# its cell in the stage's access file, and the next session frees that cell's wires before routing. Each stop can
+# name a new cell: the derivative's second round took three sessions in r24.
 define eco_attempts
 	rm -f $(BUILD_DIR)/$(2).access
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4 5; do \
 	  $(ROUTE_LOCK) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2)_$$attempt.log && cp $(LOGS)/$(2)_$$attempt.log $(LOGS)/$(2).log && exit 0; \
 	  test -s $(BUILD_DIR)/$(2).access || exit 1; \
 	done; exit 1
@@ -49,7 +51,13 @@ $(ECO_DB): $(ROUTED) $(call src,flow/extract.tcl flow/eco.tcl flow/route_eco.tcl
 $(ECO_HOLD_DB): $(ECO_DB) $(call src,flow/eco_hold.tcl flow/route_eco.tcl flow/stage_report.tcl) $(FLOW_COMMON)
 	$(call eco_attempts,eco_hold,11_eco_hold)
 
-$(FINAL) $(FINAL_VIEWS) &: $(ECO_HOLD_DB) $(call src,flow/final.tcl flow/stage_report.tcl flow/clock_branches.tcl) $(FLOW_COMMON)
+# A setup ECO on the second round's database, for a build that names it in FINAL_INPUT (the four-pipe derivative)
+ECO_SETUP_DB := $(BUILD_DIR)/12_eco_setup.odb
+$(ECO_SETUP_DB): $(ECO_HOLD_DB) $(call src,flow/eco_setup.tcl flow/route_eco.tcl flow/stage_report.tcl) $(FLOW_COMMON)
+	$(call eco_attempts,eco_setup,12_eco_setup)
+
+LAST_ECO_DB := $(if $(FINAL_INPUT),$(BUILD_DIR)/$(FINAL_INPUT).odb,$(ECO_HOLD_DB))
+$(FINAL) $(FINAL_VIEWS) &: $(LAST_ECO_DB) $(call src,flow/final.tcl flow/stage_report.tcl flow/clock_branches.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 $(GDS): $(BUILD_DIR)/final.def $(call src,flow/gds.py flow/settings.tcl)

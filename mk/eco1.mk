@@ -41,12 +41,12 @@ eco1: $(ECO1_DIR)/1_synth.v $(ECO1_FINAL) $(ECO1_GDS) eco1-views
 eco1-edit: $(ECO1_EDIT)
 eco1-final: $(ECO1_FINAL)
 
-# Run an ECO 1 script in up to three sessions. An attempt that stops on a pin without an access point (DRT-1231)
+# Run an ECO 1 script in up to five sessions. An attempt that stops on a pin without an access point (DRT-1231)
 # names its cell in the stage's access file, and the next session frees that cell's wires before routing.
 define eco1_attempts
 	@mkdir -p $(ECO1_LOGS)
 	rm -f $(ECO1_DIR)/$(2).access
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4 5; do \
 	  BUILD_DIR=$(ECO1_DIR) START_DIR=$(BUILD_DIR) $(ROUTE_LOCK) $(OPENROAD) eco/eco1/$(1).tcl 2>&1 | tee $(ECO1_LOGS)/$(2)_$$attempt.log \
 	    && cp $(ECO1_LOGS)/$(2)_$$attempt.log $(ECO1_LOGS)/$(2).log && exit 0; \
 	  test -s $(ECO1_DIR)/$(2).access || exit 1; \
