@@ -21,7 +21,7 @@ set classes {
   logic      {logic cells}                {synthesis, with clock gates and inverters}
   flops      {flops}                      {synthesis, as scan flops from the floorplan}
   synthesis  {synthesis buffers}          {synthesis, removed in global placement}
-  ports      {port buffers}               {global placement (buffer_ports)}
+  ports      {port buffers}               {global placement (buffer_ports, own output chains)}
   placement  {placement repair buffers}   {timing-driven global placement}
   repair     {repair buffers and clones}  {resize, CTS, global route and ECO repair}
   clock      {clock tree cells}           {CTS and clock balancing in global route}
@@ -42,7 +42,7 @@ proc cell_class {name master} {
   if {[regexp {^hold[0-9]+$} $name]} {
     return hold
   }
-  if {[regexp {^(input|output)[0-9]+$} $name]} {
+  if {[regexp {^(input|output)[0-9]+$|^port_path_} $name]} {
     return ports
   }
   if {[regexp {^(clkbuf_|clkload[0-9]|delaybuf_|macro_clock|cfg_clk_delay_|clock_balance_)|_clkbuf$} $name]} {
@@ -51,7 +51,7 @@ proc cell_class {name master} {
   if {[regexp {^place[0-9]+$} $name]} {
     return placement
   }
-  if {[regexp {^(wire|load_slew|fanout|max_cap|rebuffer|split|clone|buffer)[0-9]+$} $name]} {
+  if {[regexp {^(wire|load_slew|fanout|max_cap|rebuffer|split|clone|buffer)[0-9]+$|^eco_setup_buffer_} $name]} {
     return repair
   }
   if {![regexp {^_[0-9]+_$|[.$\\]} $name]} {
