@@ -7,14 +7,340 @@ decision, its north edge the context DMA engine, and its south edge the clocks, 
 test access. The ports, formats and ordering rules are given in the *Rate estimator interface*, and the design behind
 them in the *Rate estimator specification*.
 
-Two releases exist. Release 1.0 is the signed-off block, and release 1.1 is the same layout after ECO 1, which drives
-every ready and valid output from one register so that the FF timing model can be used for hold at the top. Release
-1.1 is the one to integrate. Its pins, outline, placement, clock tree and port budgets are those of release 1.0, and
-these notes hold for both unless they name one.
+Three releases exist. Release 1.0 is the first signed-off block, and release 1.1 is the same layout after ECO 1,
+which drives every ready and valid output from one register so that the FF timing model can be used for hold at the
+top. Release 2.0 is the four-pipe derivative of release 1.1, a block of its own with a fourth cost pipe, a larger
+outline and the cell name ``rate_estimator_pipes4``. Integrate release 1.1 where one query every five cycles
+suffices and release 2.0 where one every four is needed. The sections after the next hold for releases 1.0 and 1.1,
+whose pins, outline, placement, clock tree and port budgets are the same, unless they name one. The next section
+gives what differs in release 2.0.
 
 Figures from a run name it. r18 is the run of the run record *The closure run*, and the figures that its record does
 not list were measured on its final database and its views. r21 is the ECO 1 run of the run record *ECO 1 on the
-release database*.
+release database*. r24 is the derivative's closure run (run record *Four-pipe derivative: closure run*).
+
+Release 2.0
+-----------
+
+Release 2.0 is the RTL of release 1.1 with ``COST_PIPES`` = 4, built by the same flow in its own outline
+(specification, Four-pipe derivative). The ports, their formats and the register map are those of release 1.1, and
+so are the clocks, resets, test access and port budgets. To swap release 1.1 for release 2.0, the top changes:
+
+* The cell. Every view names the block ``rate_estimator_pipes4``: the GDS top cell, the LEF macro, the Liberty cell
+  and the libraries ``rate_estimator_pipes4_ss`` and ``rate_estimator_pipes4_ff``, the netlist module, the SPEF design
+  and the SDC's ``current_design``. A top-level library can hold both releases. Use the views of ``views_pipes4/``
+  and ``build/pipes4/views`` for release 2.0 and those of ``views_eco1/`` and ``build/eco1/views`` for release 1.1
+  (table in *Hand-off views*).
+* The outline. The block is 155.790 by 248.400 um (release 1.1: 152.334 by 241.920 um), with its core of 151.470 by
+  244.080 um 2.16 um inside it. Leave 3.456 um more in x and 6.480 um more in y.
+* The pins. Every port keeps its edge and layer (west M4, north and south M5), but the pin placer spread them over
+  the longer edges afresh: pins move along their edge by up to 63.1 um, and the bits of a bus are not in the same
+  order, so the top reroutes to them. The table,
+  written by ``scripts/pin_compare.py views_eco1/rate_estimator.lef views_pipes4/rate_estimator_pipes4.lef``, gives
+  the span of each port's pins along its edge, from the block's lower left corner, in both releases. The clock and
+  reset pins move 3.6 um east, to x = 102.9 to 103.6 um on the south edge.
+
+.. list-table::
+     :header-rows: 1
+     :widths: 22 8 10 22 22 16
+
+     * - Port
+       - Pins
+       - Edge
+       - Release 1.1 (um)
+       - Release 2.0 (um)
+       - Largest move (um)
+     * - ``dma_in_data``
+       - 128
+       - north
+       - 83.484 to 146.124
+       - 86.844 to 149.484
+       - 63.120
+     * - ``dma_out_data``
+       - 128
+       - north
+       - 83.724 to 145.644
+       - 87.084 to 145.884
+       - 55.920
+     * - ``dma_in_valid``
+       - 1
+       - north
+       - 84.684 to 84.684
+       - 96.204 to 96.204
+       - 11.520
+     * - ``dma_in_ready``
+       - 1
+       - north
+       - 86.844 to 86.844
+       - 90.204 to 90.204
+       - 3.360
+     * - ``dma_out_valid``
+       - 1
+       - north
+       - 89.004 to 89.004
+       - 93.084 to 93.084
+       - 4.080
+     * - ``dma_out_first``
+       - 1
+       - north
+       - 89.724 to 89.724
+       - 98.124 to 98.124
+       - 8.400
+     * - ``dma_out_ready``
+       - 1
+       - north
+       - 97.164 to 97.164
+       - 100.764 to 100.764
+       - 3.600
+     * - ``dma_in_first``
+       - 1
+       - north
+       - 102.684 to 102.684
+       - 104.124 to 104.124
+       - 1.440
+     * - ``axil_araddr``
+       - 12
+       - south
+       - 4.044 to 57.804
+       - 4.044 to 61.404
+       - 7.440
+     * - ``axil_awaddr``
+       - 12
+       - south
+       - 4.524 to 57.564
+       - 4.524 to 61.164
+       - 6.240
+     * - ``axil_wdata``
+       - 32
+       - south
+       - 5.004 to 43.164
+       - 5.004 to 46.524
+       - 3.360
+     * - ``axil_wstrb``
+       - 4
+       - south
+       - 12.444 to 42.684
+       - 12.444 to 46.044
+       - 3.360
+     * - ``scan_en``
+       - 1
+       - south
+       - 13.164 to 13.164
+       - 13.164 to 13.164
+       - 0.000
+     * - ``scan_in``
+       - 16
+       - south
+       - 13.404 to 17.004
+       - 13.404 to 17.004
+       - 0.000
+     * - ``axil_rresp``
+       - 2
+       - south
+       - 35.244 to 43.644
+       - 41.004 to 47.004
+       - 5.760
+     * - ``scan_out``
+       - 16
+       - south
+       - 35.484 to 39.084
+       - 41.244 to 44.844
+       - 5.760
+     * - ``axil_bresp``
+       - 2
+       - south
+       - 41.964 to 52.044
+       - 52.044 to 55.884
+       - 13.920
+     * - ``test_mode``
+       - 1
+       - south
+       - 42.204 to 42.204
+       - 45.564 to 45.564
+       - 3.360
+     * - ``axil_wvalid``
+       - 1
+       - south
+       - 42.444 to 42.444
+       - 45.804 to 45.804
+       - 3.360
+     * - ``axil_wready``
+       - 1
+       - south
+       - 42.924 to 42.924
+       - 46.284 to 46.284
+       - 3.360
+     * - ``axil_rvalid``
+       - 1
+       - south
+       - 43.404 to 43.404
+       - 46.764 to 46.764
+       - 3.360
+     * - ``axil_rready``
+       - 1
+       - south
+       - 43.884 to 43.884
+       - 47.244 to 47.244
+       - 3.360
+     * - ``axil_rdata``
+       - 32
+       - south
+       - 44.124 to 51.564
+       - 45.324 to 60.924
+       - 11.520
+     * - ``axil_bvalid``
+       - 1
+       - south
+       - 51.804 to 51.804
+       - 58.044 to 58.044
+       - 6.240
+     * - ``axil_awvalid``
+       - 1
+       - south
+       - 52.764 to 52.764
+       - 59.964 to 59.964
+       - 7.200
+     * - ``axil_awready``
+       - 1
+       - south
+       - 56.364 to 56.364
+       - 56.604 to 56.604
+       - 0.240
+     * - ``axil_bready``
+       - 1
+       - south
+       - 56.604 to 56.604
+       - 59.004 to 59.004
+       - 2.400
+     * - ``axil_arready``
+       - 1
+       - south
+       - 57.084 to 57.084
+       - 54.204 to 54.204
+       - 2.880
+     * - ``axil_arvalid``
+       - 1
+       - south
+       - 58.044 to 58.044
+       - 54.924 to 54.924
+       - 3.120
+     * - ``rst_n``
+       - 1
+       - south
+       - 99.324 to 99.324
+       - 102.924 to 102.924
+       - 3.600
+     * - ``cfg_rst_n``
+       - 1
+       - south
+       - 99.564 to 99.564
+       - 103.164 to 103.164
+       - 3.600
+     * - ``cfg_clk``
+       - 1
+       - south
+       - 99.804 to 99.804
+       - 103.404 to 103.404
+       - 3.600
+     * - ``clk``
+       - 1
+       - south
+       - 100.044 to 100.044
+       - 103.644 to 103.644
+       - 3.600
+     * - ``cost_data``
+       - 256
+       - west
+       - 62.124 to 137.724
+       - 41.724 to 141.564
+       - 60.000
+     * - ``cost_last``
+       - 1
+       - west
+       - 110.844 to 110.844
+       - 139.164 to 139.164
+       - 28.320
+     * - ``cost_ready``
+       - 1
+       - west
+       - 131.244 to 131.244
+       - 140.844 to 140.844
+       - 9.600
+     * - ``cost_valid``
+       - 1
+       - west
+       - 137.004 to 137.004
+       - 141.324 to 141.324
+       - 4.320
+     * - ``query_data``
+       - 64
+       - west
+       - 137.964 to 206.124
+       - 141.804 to 211.644
+       - 60.240
+     * - ``commit_data``
+       - 64
+       - west
+       - 187.404 to 214.044
+       - 190.764 to 220.524
+       - 17.280
+     * - ``query_ready``
+       - 1
+       - west
+       - 189.324 to 189.324
+       - 202.764 to 202.764
+       - 13.440
+     * - ``query_valid``
+       - 1
+       - west
+       - 195.324 to 195.324
+       - 202.524 to 202.524
+       - 7.200
+     * - ``commit_valid``
+       - 1
+       - west
+       - 202.044 to 202.044
+       - 212.844 to 212.844
+       - 10.800
+     * - ``commit_ready``
+       - 1
+       - west
+       - 208.764 to 208.764
+       - 210.444 to 210.444
+       - 1.680
+
+* The ID register. ``ID`` (0x000) reads 0x5245_0004 (release 1.1: 0x5245_0003); bits 3:0 give the number of cost
+  pipes.
+* Throughput and latency. With ``cost_ready`` high the block accepts one full query every four cycles within a
+  superblock (release 1.1: five), and a query's last beat is transferred 12 edges after the edge that accepted it
+  (release 1.1: 13). ``query_ready`` still works on three credits, with the same rule (interface, Service).
+* Power and supplies. On the workload run at TT the block draws 80.6 mW, of which the macros draw 60.3 mW (r24;
+  release 1.1: 75.6 mW in r18). Its
+  supply pins are M9 straps of 1.6 um as in release 1.1, with a VSS and VDD pair every 10.8 um, from y = 2.151 to
+  246.249 um: 14 VDD and 14 VSS straps in the abstract (release 1.1: 13 and 14). Sign-off assumes the bump array of release 1.1 moved 3.24 um north,
+  so that it stays centred on the taller core, 20 bumps a rail with a 16 um pad each:
+
+  ====  =================================  ==========================================
+  Rail  Bump columns, x (um)               Bump rows, y (um)
+  ====  =================================  ==========================================
+  VDD   13.22, 56.42, 99.62, 142.82        18.90, 65.70, 112.50, 159.30, 206.10
+  VSS   7.82, 51.02, 94.22, 137.42         42.30, 89.10, 135.90, 182.70, 229.50
+  ====  =================================  ==========================================
+
+  At that power the static drop inside the block was 2.86% on VDD and 2.47% on VSS (r24), against the 3% limit on
+  each rail, both worst at the SRAM clock root at (101.4, 65.1) um, where the clock chains of the nine macros start.
+  Feed each rail at least this densely; the margin to the limit is smaller than in release 1.1. As for release 1.1, the bumps are an assumption and the macro power includes an assumed share, so both drops
+  are estimates.
+* Clocks. The flow's final report, timed with the functional constraints and the extracted wires, gives the ``clk`` insertion delay to the flops as 272.1 to 405.2 ps at SS (mean 368.1 ps) and 169.1 to 256.5 ps at
+  FF (mean 223.5 ps) in r24, against 295.2 to 409.4 ps (mean 381.1 ps) and 170.1 to 257.9 ps (mean 231.1 ps) for
+  release 1.0's final database in r22 by the same report. This method differs from that of the table under
+  *Clocks*, so compare the two releases by these figures. The timing models carry the range; balance the top's
+  tree to the block's mean, as for release 1.1. Sign-off's port skew of ``clk`` is 24.0 ps at SS (r24).
+* Hold at the top. In release 2.0 every output is driven from its register through a chain of its own, and the
+  models are written as those of release 1.1. At FF the model lies 4.1 to 11.1 ps after the earliest arrival at
+  every one of the 444 outputs that the block drives from a register (r24, ``make pipes4-check-model-arrival``), the
+  ten ready and valid outputs within 4.7 to 11.1 ps. Time hold at the top with the FF model of release 2.0 and keep
+  at least 12 ps of hold margin on the paths that start at the block's outputs, as for release 1.1.
 
 Placement
 ---------
@@ -64,7 +390,7 @@ Power
 -----
 
 The supply pins VDD and VSS are the block's M9 straps, 1.6 um wide and running from y = 2.151 to 239.769 um. There
-are 14 VDD and 15 VSS straps, with a VSS and VDD pair every 10.8 um. Inside, the straps feed an M8 mesh, M5 straps
+are 13 VDD and 14 VSS straps in the abstract, with a VSS and VDD pair every 10.8 um. Inside, the straps feed an M8 mesh, M5 straps
 over the cells and the macros, and the M1 and M2 followpins.
 
 The limit of 3% static drop on each rail covers the block's grid from micro-bumps on these straps. Sign-off assumes 20
@@ -366,7 +692,7 @@ The abstract and timing models of release 1.1 are committed in ``views_eco1/``, 
 copies them there. The ECO's sign-off compares them with the ones just built, and ``views/`` keeps those of release
 1.0.
 
-The four-pipe derivative (release 2.0, in work) has its own outline, 155.790 by 248.400 um, and its own views. So that
+The four-pipe derivative (release 2.0) has its own outline, 155.790 by 248.400 um, and its own views. So that
 a top-level library can hold it beside release 1.1, its views carry the cell name ``rate_estimator_pipes4``: the GDS
 top cell, the LEF macro and its ``FOREIGN`` name, the Liberty cell and the libraries ``rate_estimator_pipes4_ss`` and
 ``rate_estimator_pipes4_ff``, the netlist module, the SPEF design and the SDC's ``current_design``. The RTL top stays

@@ -813,8 +813,8 @@ Four-pipe derivative (release 2.0)
 Releases 1.0 and 1.1 have three cost pipes and accept one full query every five cycles. The specification's headline
 rate is one full query every four cycles, which needs a fourth pipe. Release 2.0 is the derivative with four pipes,
 for encoder cores that need that rate. Releases 1.0 and 1.1 stay as released, buildable and signed off, and remain
-the product for cores that can live with five cycles. The derivative is in work: this section gives its design, its
-first full pass and its RTL freeze, and its closure and release follow.
+the product for cores that can live with five cycles. This section gives its design, its first full pass, its RTL freeze
+and its closure; its release run follows.
 
 Change
 ~~~~~~
@@ -899,7 +899,10 @@ Total                     56,741       63,912
 ========================  ===========  ======  ======================================================
 
 The synthesis count includes the nine macros; sign-off counts 56,732 synthesized cells without them. The placed
-count is 0.1% under the planned 64,000.
+count is 0.1% under the planned 64,000. The closure run (r24) placed 64,280 cells, 0.4% over the plan: the same
+logic, flops, port and placement buffers, plus 340 cells of the outputs' own driver chains, 2 buffers of the setup
+ECO, 48 more other repair buffers and 33 more clock tree cells (the SRAM clock chains), and 55 fewer hold buffers
+(5,123).
 
 Outline
 ~~~~~~~
@@ -935,7 +938,8 @@ Build
 
 ``make pipes4`` builds the derivative in ``build/pipes4``: ``make pipes4-STAGE`` runs the shared flow's stage with
 ``VARIANT=pipes4``, which reads ``derivatives/pipes4/settings.mk`` and, through ``FLOW_SETTINGS``, the flow settings
-``derivatives/pipes4/settings.tcl``. Those settings are read last and replace only the outline and the folders. With
+``derivatives/pipes4/settings.tcl``. Those settings are read last and replace the outline and the folders, and switch on the closure's clock tree and
+port-driver settings (Closure), each of which is off by default. With
 ``VARIANT`` empty, which is the default, nothing is read and releases 1.0 and 1.1 are built as before.
 
 The hand-off views carry the cell name ``rate_estimator_pipes4``, because two products under one cell name would
@@ -963,6 +967,115 @@ unit's +63.9 ps (+84.2 ps) and into the update unit's +9.9 ps (+23.4 ps). The wo
 into the update unit, and their cause is the macro's clock arrival. Its misses (one clock pin's slew, the FF model at two outputs, and setup 0.1 ps under the
 +10 ps margin) are matters of the clock tree and the port drivers, for the derivative's closure. A further RTL change
 needs a reason from a report, a review or a failing test.
+
+Closure
+~~~~~~~
+
+The first full pass (r23) missed four targets, each traced to a cause in the clock tree or the port drivers, and the
+closure run (run record *Four-pipe derivative: closure run*, r24) built the derivative again from a clean checkout
+with a fix at each cause. Every fix is a setting in ``derivatives/pipes4/settings.tcl`` over a shared script whose
+default leaves releases 1.0 and 1.1 as built: with the defaults, a build of release 1.0 at commit 4b757be, which
+holds every flow change of the closure, gave databases byte-identical to those of the release run r22 at every stage
+from the floorplan to global routing. The later stages of 1.0 and ECO 1 were not rebuilt.
+The RTL is unchanged.
+
+Clock slew. In r23 ``u_query_unit.accepted`` had a clock slew of 87.8 ps at TT against 60 ps. The flop hung on
+``clknet_3_3_0_clk_regs``, a third-level net of the ungated register tree that drives six leaf buffers. The tree
+builder clusters the 579 ungated register sinks into 70 clusters of up to 10 flops within 50 um, and it connects a
+cluster of one flop to the level above without a leaf buffer. The flop lies at x = 34.2, y = 40.5 um, 25 um north of
+the query counters' clusters near the south edge and 60 um south of its trunk buffer, so it formed such a cluster and
+hung at the end of a trunk wire; two other flops (``u_query_unit.slot_read[2]`` and
+``u_copy_engine.capture_lo_address[3]``) hung on trunk nets in the same way, with smaller slews. The clock tree stage now
+moves each flop on a net that drives two or more tree buffers to the nearest leaf net of its own tree, or gives it a
+leaf buffer of its own where no leaf lies within 40 um (``clock_trunk_sinks_to_leaves``). In r24 the three flops
+moved to leaves 17.6 to 28.6 um away, and no flop hangs on a trunk net after the tree. The worst clock slew on the
+clock tree stage's estimate fell from 114.5 to 34.0 ps (``make pipes4-clock-report``); on the final database the worst is 64.5 ps at
+SS at ``u_cdf_update.entry_data[235]``, on a leaf net of the update unit's gated tree, and sign-off reads 54.3 ps at TT
+there, with no pin over 60 ps (r23: 87.8 ps). One flop hangs on an upper net after the ECO rounds by design:
+``u_cdf_update.take_hi``, whose clock the first round's clock advance moved above its leaf buffer, 38.8 ps earlier,
+because it launches the worst paths into the update unit's entries.
+
+FF model. In r23 the FF model lay 15.2 ps after the earliest arrival at ``dma_out_valid`` and ``query_ready``, each
+driven from its register's QN through an INVx1 that also drove six of the unit's own loads. The model keeps the
+latest path and the check compares it with the earliest, and the shared, heavily loaded inverter spread the two. ECO 1
+gave release 1.1's ports a path of their own on its database; the derivative now does it where the ports are
+buffered, in global placement (``own_port_paths``): each output whose register drives it through inverters or buffers
+that also drive other loads gets a copy of that chain, fed from the register's output and placed beside the original.
+Nine of the ten ready and valid outputs had the sharing (``axil_rvalid``'s inverter already drove its port alone),
+and so did 329 of the other 434 outputs, so r24 added 340 cells for 338 outputs; at no output does the register's
+own pin drive the port buffer with other loads. On r24's final database the model lies
+4.1 to 11.1 ps after the earliest arrival at all 444 outputs (``make pipes4-check-model-arrival``), and sign-off's
+``release_model`` fault, which plants the 1.0 model, is seen to fail it.
+
+Setup margin and the SRAM clocks. In r23 setup at SS ended at +9.9 ps against the +10 ps kept, on paths from the
+working macro ``u_cdf_work_lo`` into the update unit, whose clock led the update unit's capturing flops by 15.4 ps
+where the plan has 80 ps. The clock tree stage ran one chain of repeaters from the root to the middle of each macro
+column and there drove the column's four pin buffers (BUFx4 beside each 25 fF SRAM clock pin) from one BUFx12 over
+about 300 um of wire. The stage's estimate gave 83 ps to ``u_cdf_work_lo``'s pin buffer output; routed, with the
+column net at 53 fF and 5.3 kOhm, it took 137 ps, and global routing, which put part of that net on M2 (7.4 kOhm),
+read 220 ps. A first closure attempt kept the column nets with BUFx12 pin buffers: global routing then read 210 ps
+across the column net and 447 ps at ``u_cdf_work_lo``'s clock pin, hold repair faced 844 endpoints, and the attempt
+was stopped after global routing. The clock tree stage now runs a chain of repeaters, no wire longer than 60 um, to
+each macro (``macro_clock_group``), ends it with a BUFx12 at the pin (``macro_clock_pin_buffer``), and pads each chain
+until the macro leads the mean of its own capturing flops by the 80 ps advance (``macro_clock_reference``). The
+macros' leads over their capturing flops at SS, in ps (``make pipes4-clock-report``; r23 final for comparison):
+
+======================  =========  ===========  ============  ==========
+SRAM                    r23 final  r24 at CTS   r24 routed    r24 final
+======================  =========  ===========  ============  ==========
+``u_cdf_query0_hi``     72.6       74.9         75.7          75.3
+``u_cdf_query0_lo``     66.3       85.6         82.6          82.0
+``u_cdf_query1_hi``     63.8       68.0         48.1          48.6
+``u_cdf_query1_lo``     64.1       80.9         55.4          55.2
+``u_cdf_tile_hi``       29.2       69.2         64.3          60.3
+``u_cdf_tile_lo``       37.0       83.7         74.1          73.5
+``u_cdf_work_hi``       22.5       69.0         78.5          78.5
+``u_cdf_work_lo``       15.4       72.5         83.5          83.4
+``u_ctx_ram``           29.6       38.6         25.8          29.4
+======================  =========  ===========  ============  ==========
+
+"At CTS" is the clock tree stage's placement estimate with clock wires on M5, "routed" the detailed route's
+extraction, and "final" the final database's. The context macro is far from the root and reaches only 38.6 ps at the
+clock tree; its read paths have 649.5 ps of setup slack at SS on the final database. The query macros' capturing flops are
+the pipes', whose clocks came earlier once routed than the estimate had them, so their leads shrank to 48.6 and 55.2
+ps; their read paths keep 278.8 and 290.7 ps, and those of ``u_cdf_work_lo`` 115.8 ps (flow timing on r24's final
+database and its extraction).
+
+The remaining setup miss lay in the update unit. After the two ECO rounds of release 1.0 the flow's timing read
+-11.0 ps at SS on one path, ``u_cdf_update.take_hi`` to ``entry_data[223]``, through an AOI221x1
+(``u_cdf_update._96_``) that drove 11.5 fF at 237 ps of slew and took 245 ps. Both rounds repair setup with the nets
+that they change timed on global-route estimates, and the second read +11.9 ps before rerouting. A third, scripted
+ECO stage (``flow/eco_setup.tcl``, ``12_eco_setup``), which the derivative's final stage reads, gives each driver
+with more than 150 ps of output slew on a path under the margin a BUFx4f beside it that drives its loads, and repairs
+again: it buffered that AOI221x1 and an AND2x2 (``u_cdf_update._330_``, 174 ps), and setup at SS after it is +20.6
+ps, hold at FF +9.2 ps (sign-off: +20.6 ps and +9.2 ps, ``u_cdf_update.take_write`` to ``entry_data[44]`` and a scan
+input of the update unit).
+
+Global against detailed routing. In r23 detailed routing moved setup from +0.1 to -31.5 ps and hold from +10.0 to
+-8.0 ps, and the two ECO rounds took 78 minutes. On r23's databases global routing's estimate
+(``estimate_parasitics -global_routing`` with the platform's layer values) put every clock branch 40 to 48 ps later
+than the extracted wires: global routes ran 1.2 to 1.4 times the detailed wires' length, mostly as stubs on short
+leaf nets and detours on trunk nets that the detailed router straightens, while the per-layer resistance and
+capacitance per um were within about 20% of the extraction. Because launch and capture clocks move together, that
+bias cancels on most paths. It did not on the SRAM column nets, whose layers the global router assigned differently
+(52 um of M2 on ``u_cdf_work_lo``'s column net, routed on M6 and M7 instead): that macro's pin buffer read 83 ps at
+the clock tree, 220 ps at global routing and 137 ps routed, so each stage's repair worked against a different clock
+at the working macros, whose read paths bind. These figures come from r23's databases, with global routing run again
+on the global-route database and compared net by net with the detailed route's extraction. No single rescaling of the layer values
+brought both the clock latencies and the worst paths within a few ps of the extraction, so the estimate is left as it
+is, and the fix is the SRAM clock structure above, whose wires are short.
+
+What moved in r24: detailed routing took setup from -0.2 ps at global routing to -47.8 ps and hold from +9.9 to -6.4
+ps. The worst paths were again those from ``u_cdf_update.take_hi``, whose clock came 66 ps after its capturing
+flops', and no longer those from the working macros. The flops' mean clock latency at SS fell from 408.7 ps (global
+route estimate) to 367.1 ps (extracted), the bias described above. The two ECO rounds took 36 and 58 minutes, with one
+and two restarts on pins without an access point (DRT-1231, the same scan enable pin of
+``u_cost_accumulator.g_entry[2].chroma[117]`` first in each round), and the setup ECO 37 minutes with one such
+restart, so the derivative's ECO time grew from 78 to about 131 minutes and the release run is not shorter for it.
+The hold buffers fell from 5,178 (r23) to 5,123.
+
+Port skew of ``clk``: 24.0 ps at SS against the 40 ps kept below the 50 ps limit (r23: 37.8 ps), the farthest
+port register (``u_query_unit.port_luma_mode[3]``) clocked at 344.2 ps against their mean of 368.2 ps.
 
 Sizes and margins
 -----------------

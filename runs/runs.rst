@@ -231,3 +231,14 @@ A routed run gives the final stage's timing instead, with extracted parasitics a
      - 0 router, 0 judged deck markers
      - 8,481
      - 63,912 (51,823 logic)
+   * - r24-pipes4-closure
+     - c939c59 (flow), 5788725 (setup ECO), e806fdc (views committed, sign-off)
+     - four-pipe derivative's closure from a clean checkout to GDS, views, its whole sign-off and own checks:
+       SIGNOFF PASS with 30 checks passed, every own check passed
+     - +20.6
+     - 0
+     - +9.2
+     - 0
+     - 0 router, 0 judged deck markers
+     - 8,509
+     - 64,280 (51,823 logic)

@@ -35,3 +35,20 @@ rate_estimator_eco1,setup_slack_ns,0.019456
 rate_estimator_eco1,synth_cells,49799
 rate_estimator_eco1,timed_endpoints,33998
 rate_estimator_eco1,wire_length_um,666126
+rate_estimator_pipes4,bench_cost_pipes,4
+rate_estimator_pipes4,bench_cycles,4287
+rate_estimator_pipes4,bench_query_interval,4
+rate_estimator_pipes4,bench_query_latency,12
+rate_estimator_pipes4,bench_refresh_cycles,46
+rate_estimator_pipes4,cell_area_um2,8508.86
+rate_estimator_pipes4,core_area_um2,36970.8
+rate_estimator_pipes4,die_area_um2,38698.2
+rate_estimator_pipes4,excepted_endpoints,0
+rate_estimator_pipes4,exceptions,4
+rate_estimator_pipes4,hold_slack_ns,0.009246
+rate_estimator_pipes4,period_ns,1
+rate_estimator_pipes4,power_mw,80.5843
+rate_estimator_pipes4,setup_slack_ns,0.020551
+rate_estimator_pipes4,synth_cells,56732
+rate_estimator_pipes4,timed_endpoints,37038
+rate_estimator_pipes4,wire_length_um,704264
