@@ -283,7 +283,7 @@ hand-off views.
        ECO 1 and the derivative in turn, about five hours with the detailed routes one after another, because two at
        once need more than the machine's memory.
      - The release run record of 2.0, with each stage's start and end; not yet run. ``make signoff`` now builds 1.0
-       with ECO 1 and the derivative side by side, with one lock around every session that routes in detail, and
+       with ECO 1 and the derivative side by side, with one lock around every session that routes in detail and every whole sign-off run, and
        ends with the three verdicts. The derivative's first full pass (r23) and its closure run (r24) each built it
        from a clean checkout to GDS and ran its views, whole sign-off and own checks in that checkout
    * - D3

@@ -15,9 +15,10 @@ CONSTRAINTS := constraints/func.sdc constraints/scan_shift.sdc
 
 YOSYS := TMPDIR=/tmp yosys
 OPENROAD := openroad -no_splash -exit
-# Every session that routes in detail holds this lock, so that two builds side by side (make signoff) never run two
-# detailed routers at once: each takes up to 26 GB of the machine's 47 GB
-ROUTE_LOCK := flock build/route.lock
+# Every session that routes in detail, and every whole sign-off run, holds this lock, so that two builds side by side
+# (make signoff) never run two of them at once: a detailed or ECO route took up to 29 GB in r24 and a whole sign-off
+# run of the derivative 23 GB, of the machine's 47 GB
+HEAVY_LOCK := flock build/heavy.lock
 export BUILD_DIR FLOW_SETTINGS FINAL_INPUT
 
 # Source files enter the stage rules through stamps under the build folder, each rewritten only when its file's

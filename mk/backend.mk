@@ -29,7 +29,7 @@ $(GLOBAL_ROUTED): $(CTS_DB) $(call src,flow/route_global.tcl flow/stage_report.t
 	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(LOGS)/8_route_global.log
 
 $(ROUTED): $(GLOBAL_ROUTED) $(call src,flow/route_detail.tcl) $(FLOW_COMMON)
-	$(ROUTE_LOCK) $(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(LOGS)/9_route_detail.log
+	$(HEAVY_LOCK) $(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(LOGS)/9_route_detail.log
 
 # Run an ECO stage in up to five sessions. An attempt that stops on a pin without an access point (DRT-1231) names
 # its cell in the stage's access file, and the next session frees that cell's wires before routing. Each stop can
@@ -37,7 +37,7 @@ $(ROUTED): $(GLOBAL_ROUTED) $(call src,flow/route_detail.tcl) $(FLOW_COMMON)
 define eco_attempts
 	rm -f $(BUILD_DIR)/$(2).access
 	for attempt in 1 2 3 4 5; do \
-	  $(ROUTE_LOCK) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2)_$$attempt.log && cp $(LOGS)/$(2)_$$attempt.log $(LOGS)/$(2).log && exit 0; \
+	  $(HEAVY_LOCK) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2)_$$attempt.log && cp $(LOGS)/$(2)_$$attempt.log $(LOGS)/$(2).log && exit 0; \
 	  test -s $(BUILD_DIR)/$(2).access || exit 1; \
 	done; exit 1
 endef

@@ -47,7 +47,7 @@ define eco1_attempts
 	@mkdir -p $(ECO1_LOGS)
 	rm -f $(ECO1_DIR)/$(2).access
 	for attempt in 1 2 3 4 5; do \
-	  BUILD_DIR=$(ECO1_DIR) START_DIR=$(BUILD_DIR) $(ROUTE_LOCK) $(OPENROAD) eco/eco1/$(1).tcl 2>&1 | tee $(ECO1_LOGS)/$(2)_$$attempt.log \
+	  BUILD_DIR=$(ECO1_DIR) START_DIR=$(BUILD_DIR) $(HEAVY_LOCK) $(OPENROAD) eco/eco1/$(1).tcl 2>&1 | tee $(ECO1_LOGS)/$(2)_$$attempt.log \
 	    && cp $(ECO1_LOGS)/$(2)_$$attempt.log $(ECO1_LOGS)/$(2).log && exit 0; \
 	  test -s $(ECO1_DIR)/$(2).access || exit 1; \
 	done; exit 1

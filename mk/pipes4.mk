@@ -101,7 +101,7 @@ P4_SIGNOFF_LOG := $(P4_DIR)/logs/signoff.log
 signoff-pipes4: pipes4
 	@mkdir -p $(dir $(P4_SIGNOFF_LOG))
 	@failed=""; \
-	signoff run signoff/$(P4_NAME).toml 2>&1 | tee $(P4_SIGNOFF_LOG) || failed="$$failed signoff"; \
+	$(HEAVY_LOCK) signoff run signoff/$(P4_NAME).toml 2>&1 | tee $(P4_SIGNOFF_LOG) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory pipes4-own-checks || failed="$$failed own-checks"; \
 	verdict=$$(tail -n 1 $(P4_SIGNOFF_LOG)); \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF-PIPES4 FAILED:$$failed ($$verdict)"; exit 1; fi; \

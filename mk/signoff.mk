@@ -7,8 +7,8 @@ RELEASE_LOGS := build/logs
 .PHONY: signoff signoff-release
 
 # Build and sign off release 1.0 and then ECO 1 on its database in one make, and the four-pipe derivative in another,
-# side by side. Each flow session runs 8 threads, and every session that routes in detail holds the routing lock, so
-# that only the detailed routes and the ECO routes wait for each other. The patched RTL copies are made first, since
+# side by side. Each flow session runs 8 threads, and every session that routes in detail and every whole sign-off run
+# holds one lock (HEAVY_LOCK), so that only those wait for each other. The patched RTL copies are made first, since
 # both builds read them. Memory in use is logged every 20 s. The last line gives the three verdicts.
 signoff:
 	@mkdir -p $(RELEASE_LOGS)
@@ -35,11 +35,11 @@ signoff:
 signoff-release: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds views
 	@mkdir -p $(dir $(SIGNOFF_LOG)) $(dir $(ECO1_SIGNOFF_LOG))
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(SIGNOFF_LOG) || failed="$$failed signoff"; \
+	$(HEAVY_LOCK) signoff run signoff/$(DESIGN).toml 2>&1 | tee $(SIGNOFF_LOG) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks STAGE=final || failed="$$failed own-checks"; \
 	verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
 	$(MAKE) --no-print-directory eco1 || failed="$$failed eco1"; \
-	signoff run signoff/$(DESIGN)_eco1.toml 2>&1 | tee $(ECO1_SIGNOFF_LOG) || failed="$$failed eco1-signoff"; \
+	$(HEAVY_LOCK) signoff run signoff/$(DESIGN)_eco1.toml 2>&1 | tee $(ECO1_SIGNOFF_LOG) || failed="$$failed eco1-signoff"; \
 	$(MAKE) --no-print-directory eco1-own-checks || failed="$$failed eco1-own-checks"; \
 	eco1_verdict=$$(tail -n 1 $(ECO1_SIGNOFF_LOG)); \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF-RELEASE FAILED:$$failed ($$verdict; $$eco1_verdict)"; exit 1; fi; \
