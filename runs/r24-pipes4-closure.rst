@@ -91,6 +91,11 @@ left, ``signoff run signoff/rate_estimator_pipes4.toml --record`` ended::
 
     SIGNOFF PASS rate_estimator_pipes4: 30 passed; not applicable: frozen, antenna, levels, record
 
+A further whole run in the same clone (06:43 to 06:57, ``--out`` a folder of its own), started to measure the memory
+of a sign-off run, compared the figures just recorded and ended ``SIGNOFF PASS rate_estimator_pipes4: 31 passed; not
+applicable: frozen, antenna, levels``. Its processes' resident memory summed to at most 23.2 GB (sampled every 5 s),
+which is why ``make signoff`` runs each whole sign-off under the same lock as the detailed and ECO routes.
+
 ==========================  ==========================  ===================================================
 Target                      Required                    r24
 ==========================  ==========================  ===================================================
