@@ -271,21 +271,24 @@ hand-off views.
      - ``make pipes4-own-checks`` on the closure run's database (r24): ``MODEL ARRIVAL PASSED: 444 outputs within 15
        ps``, and sign-off's ``release_model`` fault, which plants the 1.0 model, seen to fail it (r24). In r23 the
        check failed at two outputs whose port shared an inverter, fixed in the flow (specification, Four-pipe
-       derivative, Closure). ``rebuilt`` and ``record`` of 1.0 and 1.1 in the release run of 2.0: not yet run. A
-       build of 1.0 with the derivative's shared-file changes (commit 4b757be) gave databases byte-identical to
-       r22's from the floorplan to global routing; the later stages were not rebuilt
+       derivative, Closure). In the release run of 2.0 (r25, commit 297e64a),
+       ``rebuilt`` and ``record`` passed in the whole sign-off of 1.0 and of 1.1, with every shared-file change of
+       the derivative in the build: their committed views equal the rebuilt ones and their figures those recorded.
+       The 1.0 databases of r25 were byte-identical to r22's through the first ECO round (md5), and every 1.0
+       sign-off figure equal to r22's but the mutant draw
    * - D2
      - The derivative's outline and make rules change files that every stage of 1.0 reads (``flow/settings.tcl``,
        ``flow/settings.mk``), so the derivative could never be signed off alone, and the requirements sign a design
        off only on one whole ``make signoff`` from a clean checkout.
      - Medium
      - Fixed. The release run of 2.0 is one ``make signoff`` from a clean checkout that builds and signs off 1.0,
-       ECO 1 and the derivative in turn, about five hours with the detailed routes one after another, because two at
-       once need more than the machine's memory.
-     - The release run record of 2.0, with each stage's start and end; not yet run. ``make signoff`` now builds 1.0
-       with ECO 1 and the derivative side by side, with one lock around every session that routes in detail and every whole sign-off run, and
-       ends with the three verdicts. The derivative's first full pass (r23) and its closure run (r24) each built it
-       from a clean checkout to GDS and ran its views, whole sign-off and own checks in that checkout
+       ECO 1 and the derivative in turn, with the detailed routes, the ECO routes and the whole sign-off runs one after
+       another, because two at once need more than the machine's memory.
+     - The release run record of 2.0 (r25, runs/r25-release-2.0.rst), with each stage's start and end: one
+       ``make signoff`` from a fresh clone of 297e64a built 1.0 with ECO 1 and the derivative side by side, one lock
+       around every session that routes in detail and every whole sign-off run, in 332 minutes with a peak of 30.7 GB in
+       use, and ended with the three verdicts, SIGNOFF PASS for each; ``--release`` of the derivative passed on its
+       database
    * - D3
      - The derivative's views under the cell name ``rate_estimator`` collide with those of release 1.1 in any
        top-level library that holds both: two MACRO definitions of about 152.3 by 241.9 um and 155.8 by 248.4 um, two
@@ -296,5 +299,6 @@ hand-off views.
        cell to ``rate_estimator_pipes4`` in the GDS, LEF, Liberty, netlist, SPEF and SDC views
        (``derivatives/pipes4/views.py``, which fails unless exactly the expected name lines change). The integration
        notes state it.
-     - ``rebuilt`` of the derivative's committed views (``views_pipes4/``) in its sign-off (r23, r24); the
+     - ``rebuilt`` of the derivative's committed views (``views_pipes4/``) in its sign-off (r23, r24, and the
+       release run r25); the
        integration notes' view table and their section on release 2.0

@@ -17,7 +17,9 @@ gives what differs in release 2.0.
 
 Figures from a run name it. r18 is the run of the run record *The closure run*, and the figures that its record does
 not list were measured on its final database and its views. r21 is the ECO 1 run of the run record *ECO 1 on the
-release database*. r24 is the derivative's closure run (run record *Four-pipe derivative: closure run*).
+release database*. r24 is the derivative's closure run (run record *Four-pipe derivative: closure run*). r25 is the release run of 2.0
+(run record *Release 2.0: one make signoff from a clean checkout for all three configurations*), which rebuilt all
+three configurations from a clean checkout with byte-identical databases and the same figures as r22 and r24.
 
 Release 2.0
 -----------

@@ -813,8 +813,8 @@ Four-pipe derivative (release 2.0)
 Releases 1.0 and 1.1 have three cost pipes and accept one full query every five cycles. The specification's headline
 rate is one full query every four cycles, which needs a fourth pipe. Release 2.0 is the derivative with four pipes,
 for encoder cores that need that rate. Releases 1.0 and 1.1 stay as released, buildable and signed off, and remain
-the product for cores that can live with five cycles. This section gives its design, its first full pass, its RTL freeze
-and its closure; its release run follows.
+the product for cores that can live with five cycles. This section gives its design, its first full pass, its RTL freeze,
+its closure and its release run.
 
 Change
 ~~~~~~
@@ -1076,6 +1076,21 @@ The hold buffers fell from 5,178 (r23) to 5,123.
 
 Port skew of ``clk``: 24.0 ps at SS against the 40 ps kept below the 50 ps limit (r23: 37.8 ps), the farthest
 port register (``u_query_unit.port_luma_mode[3]``) clocked at 344.2 ps against their mean of 368.2 ps.
+
+Release run
+~~~~~~~~~~~
+
+The release run r25 (run record *Release 2.0: one make signoff from a clean checkout for all three configurations*)
+ran one ``make signoff`` from a fresh clone of the release commit 297e64a with an empty build folder and an empty HOME,
+from 07:09 to 12:42 UTC (332 minutes), the build of 1.0 with ECO 1 beside that of the derivative, with one lock around
+every session that routes in detail and every whole sign-off run, and a peak of 30.7 GB in use. It gave SIGNOFF PASS
+for ``rate_estimator`` (31 passed), ``rate_estimator_eco1`` (32 passed) and ``rate_estimator_pipes4`` (31 passed),
+every own check passed on all three, and ``rebuilt`` and ``record`` passed for 1.0 and 1.1, so the shared files
+changed for the derivative left their databases and views as released. Every database compared was byte-identical
+to that of r22 (1.0, ECO 1) or r24 (the derivative), and every sign-off figure equal but 1.0's mutant draw.
+``signoff run signoff/rate_estimator_pipes4.toml --release`` on its database ended ``SIGNOFF PASS rate_estimator_pipes4: 31 passed; not applicable: frozen, antenna, levels`` (14:09 to 14:19 UTC). The derivative's
+three ECO stages held the lock for 137 minutes with four restarts on pins without an access point, as in r24, which
+is what makes the release run as long as it is.
 
 Sizes and margins
 -----------------

@@ -242,3 +242,14 @@ A routed run gives the final stage's timing instead, with extracted parasitics a
      - 0 router, 0 judged deck markers
      - 8,509
      - 64,280 (51,823 logic)
+   * - r25-release-2.0
+     - 297e64a
+     - one make signoff from a clean checkout: release 1.0, ECO 1 and the four-pipe derivative all SIGNOFF PASS with
+       every own check passed, and the derivative's ``--release`` run
+     - +20.6 (1.1: +19.5, 1.0: +19.6)
+     - 0
+     - +9.2 (1.1 and 1.0: +6.7)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 8,509 (1.1: 7,542)
+     - 64,280 (1.1: 57,117, 1.0: 57,115)
