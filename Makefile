@@ -115,6 +115,7 @@ include mk/eco1.mk
 include mk/model_arrival.mk
 include mk/formal.mk
 include mk/pipes4.mk
+include mk/compact.mk
 
 # The stamp of a source file (flow/settings.mk)
 $(STAMPS)/%.md5: FORCE

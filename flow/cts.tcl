@@ -65,6 +65,7 @@ puts "Clock pins taken off the tree: [llength $macro_clocks] SRAMs"
 
 # Build the trees for clk and cfg_clk
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
+flow_hook cts_tree
 
 proc is_flop {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
@@ -566,6 +567,8 @@ set gap [crossing_gap]
 puts [format "Delay buffers at the cfg_clk root: %d, residual clk less cfg_clk: %.1f ps at SS, %.1f ps at FF" \
   $delay_buffers [dict get $gap ss] [dict get $gap ff]]
 
+flow_hook cts_macro_clocks
+
 # Time with the built tree from here on, with test inputs free so that shift paths get hold repair
 set ::clock_tree_built 1
 read_constraints
@@ -584,6 +587,8 @@ set_case_analysis 0 $test_inputs
 report_worst_slack -max
 repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $place_max_utilization}]
 unset_case_analysis $test_inputs
+
+flow_hook cts_hold
 
 # Count the hold endpoints below the margin at the SRAM pins, the scan inputs and elsewhere
 set hold_ends {}
@@ -616,4 +621,5 @@ report_cts
 report_stage 7_cts
 report_clock_branches $build_dir/7_cts.clock_branches.rpt
 
+flow_hook cts
 write_db $build_dir/7_cts.odb

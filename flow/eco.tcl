@@ -200,6 +200,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+flow_hook eco_place
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -62,6 +62,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+flow_hook eco_hold_place
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -125,6 +125,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+flow_hook eco_setup_place
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

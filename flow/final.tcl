@@ -18,6 +18,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Write the database and the DEF before extraction, which drops the router's patches
+flow_hook final
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 

@@ -151,6 +151,11 @@ set_io_pin_constraint -region [format "left:%.2f-%.2f" $link_split $link_high] -
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$core_left + $context_width + 4.0}] [expr {$core_right - 4.0}]] -pin_names [port_names {dma_*}]
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" 4.0 [expr {$query_column - 4.0}]] -pin_names [port_names {axil_* scan_* test_mode}]
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$channel_left + 2.0}] [expr {$channel_right - 2.0}]] -pin_names [port_names {clk cfg_clk rst_n cfg_rst_n}]
-place_pins -hor_layers $pins_horizontal_layer -ver_layers $pins_vertical_layer -corner_avoidance 4 -min_distance 0.2
+if {$pin_script ne ""} {
+  source $pin_script
+} else {
+  place_pins -hor_layers $pins_horizontal_layer -ver_layers $pins_vertical_layer -corner_avoidance 4 -min_distance 0.2
+}
 
+flow_hook floorplan
 write_db $build_dir/2_floorplan.odb

@@ -41,3 +41,13 @@ proc read_constraints {} {
   set_dont_use $::repair_dont_use
   set_max_fanout $::repair_max_fanout [current_design]
 }
+
+# Source the scripts that a derivative's settings list for a hook point, at global level (none by default)
+proc flow_hook {name} {
+  if {[info exists ::flow_hooks($name)]} {
+    foreach script $::flow_hooks($name) {
+      puts "Hook $name: $script"
+      uplevel #0 [list source $script]
+    }
+  }
+}

@@ -22,4 +22,5 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+flow_hook place_detail
 write_db $build_dir/6_place_detail.odb

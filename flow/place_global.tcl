@@ -8,9 +8,12 @@ set block [ord::get_db_block]
 # Remove the synthesis buffers, which timing-driven placement would otherwise take out one by one
 remove_buffers
 
-# Place once without the pins, then place the pins near their logic and place again for timing
+# Place once without the pins, then place the pins near their logic and place again for timing. Pins that a pin
+# script placed at the floorplan stay there.
 global_placement -skip_io -density $place_density
-place_pins -hor_layers $pins_horizontal_layer -ver_layers $pins_vertical_layer -corner_avoidance 4 -min_distance 0.2
+if {$pin_script eq ""} {
+  place_pins -hor_layers $pins_horizontal_layer -ver_layers $pins_vertical_layer -corner_avoidance 4 -min_distance 0.2
+}
 global_placement -timing_driven -density $place_density
 
 # Find the clock port behind a clock pin, through clock gates
@@ -332,4 +335,5 @@ if {$own_port_paths} {
 # Connect the supplies of the buffers that placement added
 global_connect
 
+flow_hook place_global
 write_db $build_dir/4_place_global.odb

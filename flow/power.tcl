@@ -71,6 +71,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_cut_rows -max_columns 1
 
 # Build the grid
+flow_hook power_grid
 pdngen
 
 # Connect and check supplies
@@ -78,4 +79,5 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+flow_hook power
 write_db $build_dir/3_power.odb

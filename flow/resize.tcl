@@ -15,4 +15,5 @@ report_design_area
 # Connect supplies
 global_connect
 
+flow_hook resize
 write_db $build_dir/5_resize.odb

@@ -12,6 +12,8 @@ proc drc_count {report} {
   return $count
 }
 
+flow_hook route_detail_start
+
 # Route on the signal layers that open_stage set
 detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations -verbose 1
 puts "Routing violations: [drc_count $drc_report]"
@@ -25,4 +27,5 @@ if {[check_antennas -report_file $build_dir/9_route_detail.antenna.rpt] > 0} {
 }
 
 report_design_area
+flow_hook route_detail
 write_db $build_dir/9_route_detail.odb

@@ -49,6 +49,11 @@ proc destroy_changed_wires {pins_before pins_after access_file} {
       dict set nets [$net getId] $net
     }
   }
+  # A derivative's hook may free more nets: it reads and may extend ::eco_free_cells and ::eco_free_nets
+  set ::eco_free_cells $cells
+  set ::eco_free_nets $nets
+  flow_hook eco_free
+  set nets $::eco_free_nets
   set destroyed 0
   dict for {id net} $nets {
     set wire [$net getWire]
@@ -65,6 +70,7 @@ proc destroy_changed_wires {pins_before pins_after access_file} {
 # second detailed_route in the same session starts from the first one's partial state (r18: 1,078 shorts left).
 proc route_eco {drc_report access_file} {
   global detail_route_iterations
+  flow_hook route_eco
   set command [list detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations -verbose 1]
   set output ""
   if {[catch {tee -variable output $command} message]} {

@@ -9,6 +9,8 @@ set ::clock_tree_built 1
 read_constraints
 set test_inputs [get_ports {scan_en test_mode}]
 
+flow_hook route_global_start
+
 # Keep a share of the tracks free for the detailed router
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 
@@ -26,6 +28,8 @@ balance_clock_branches 15 5
 report_clock_branches $build_dir/8_route_global.clock_branches_balanced.rpt
 report_worst_slack -max
 report_worst_slack -min
+
+flow_hook route_global_repair
 
 # Repair slew, capacitance and fanout, and reroute moved nets
 repair_design
@@ -59,4 +63,5 @@ global_connect
 estimate_parasitics -global_routing
 report_stage 8_route_global
 
+flow_hook route_global
 write_db $build_dir/8_route_global.odb

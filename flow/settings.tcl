@@ -77,6 +77,9 @@ set channel_density 60
 set channel_mouth_depth 10.8
 
 # Pins and port buffers
+# A script that places the signal pins at the floorplan in place of place_pins; its pins then stay, with no second
+# place_pins after the first global placement ("": place_pins at both, as in releases 1.0, 1.1 and 2.0)
+set pin_script ""
 set pins_horizontal_layer M4
 set pins_vertical_layer M5
 set port_buffer BUFx2_ASAP7_75t_L
@@ -152,6 +155,10 @@ set gds_empty_cells {fakeram7_.*}
 
 # Hand-off views
 set views_dir $build_dir/views
+
+# Hooks: flow_hooks(NAME) lists scripts that a stage sources where it calls flow_hook NAME (flow/open.tcl). No
+# release sets one; a derivative's settings may.
+array set flow_hooks {}
 
 # A derivative's own settings, read last so that they replace the release's (FLOW_SETTINGS is empty for 1.0 and 1.1)
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {

@@ -6,7 +6,9 @@
 # the netlist module, the SPEF design and the SDC's current design. It changes nothing else, and fails when the view
 # does not hold the expected name lines or when any other line would differ.
 #
-#   python3 derivatives/pipes4/views.py IN OUT
+#   python3 derivatives/pipes4/views.py IN OUT [NAME]
+#
+# NAME is the new cell name, rate_estimator_pipes4 by default (release 2.1 gives rate_estimator_pipes4_compact).
 
 import re
 import sys
@@ -68,7 +70,10 @@ def rename_gds(src, dst):
 
 
 def main():
+    global NEW
     src, dst = sys.argv[1], sys.argv[2]
+    if len(sys.argv) > 3:
+        NEW = sys.argv[3]
     suffix = "." + src.rsplit(".", 1)[-1]
     if suffix == ".gds":
         rename_gds(src, dst)
