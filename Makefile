@@ -10,7 +10,7 @@ LOGS := $(BUILD_DIR)/logs
 PLACED := $(BUILD_DIR)/6_place_detail.odb
 
 .PHONY: synth floorplan power place-global resize place timing clock-report congestion ci-flow check-layout early picture ci \
-	ci-function ci-function-eco1 ci-layout ci-function-pipes4 ci-layout-pipes4 layout-picture clean-flow
+	ci-function ci-function-eco1 ci-layout ci-function-pipes4 ci-layout-pipes4 ci-layout-compact layout-picture clean-flow
 
 # Flow stages, each with its checkpoint
 synth: $(BUILD_DIR)/1_synth.v
@@ -26,13 +26,13 @@ $(BUILD_DIR)/1_synth.v: $(call src,$(RTL_FILES) flow/synth.tcl flow/settings.tcl
 	@test -s $@
 	@tail -n 4 $(BUILD_DIR)/synth_stat.txt
 
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(call src,flow/floorplan.tcl) $(FLOW_COMMON)
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(call src,flow/floorplan.tcl $(HOOKS_2_floorplan)) $(FLOW_COMMON)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 
-$(BUILD_DIR)/3_power.odb: $(BUILD_DIR)/2_floorplan.odb $(call src,flow/power.tcl) $(FLOW_COMMON)
+$(BUILD_DIR)/3_power.odb: $(BUILD_DIR)/2_floorplan.odb $(call src,flow/power.tcl $(HOOKS_3_power)) $(FLOW_COMMON)
 	$(OPENROAD) flow/power.tcl 2>&1 | tee $(LOGS)/3_power.log
 
-$(BUILD_DIR)/4_place_global.odb: $(BUILD_DIR)/3_power.odb $(call src,flow/place_global.tcl) $(FLOW_COMMON)
+$(BUILD_DIR)/4_place_global.odb: $(BUILD_DIR)/3_power.odb $(call src,flow/place_global.tcl $(HOOKS_4_place_global)) $(FLOW_COMMON)
 	$(OPENROAD) flow/place_global.tcl 2>&1 | tee $(LOGS)/4_place_global.log
 
 $(BUILD_DIR)/5_resize.odb: $(BUILD_DIR)/4_place_global.odb $(call src,flow/resize.tcl) $(FLOW_COMMON)
@@ -85,7 +85,7 @@ SIGNOFF_CORES ?= 4
 CI_DIR := build/ci$(if $(VARIANT),-$(VARIANT))
 
 ci:
-	$(MAKE) --no-print-directory -j5 ci-function ci-function-eco1 ci-layout ci-function-pipes4 ci-layout-pipes4
+	$(MAKE) --no-print-directory -j6 ci-function ci-function-eco1 ci-layout ci-function-pipes4 ci-layout-pipes4 ci-layout-compact
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
@@ -104,6 +104,11 @@ ci-function-pipes4: pipes4-rtl
 
 ci-layout-pipes4: pipes4-rtl
 	$(MAKE) --no-print-directory VARIANT=pipes4 ci-flow early
+
+# Release 2.1: the same RTL as 2.0, so only its flow through global placement with the pins of 1.1, and its lock
+# check in the early run. The bench, mutants and coverage of the four-pipe RTL run once, on 2.0's configuration.
+ci-layout-compact: pipes4-rtl
+	$(MAKE) --no-print-directory VARIANT=compact ci-flow early
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -25,7 +25,7 @@ export BUILD_DIR FLOW_SETTINGS FINAL_INPUT
 # content changes, so that a stage is redone when an input's content changes and not when its date does
 STAMPS := $(BUILD_DIR)/stamps
 src = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
-# A derivative may list the scripts that its settings name (pin script, hooks) in FLOW_SCRIPTS, so that its stages are
-# redone when they change
+# A derivative lists the scripts that its settings name in FLOW_SCRIPTS (read by every stage) or in HOOKS_STAGE (read
+# by one stage, e.g. HOOKS_7_cts), so that the stages that read them are redone when they change
 FLOW_SCRIPTS ?=
 FLOW_COMMON := $(call src,flow/settings.tcl flow/open.tcl constraints/func.sdc $(FLOW_SETTINGS) $(FLOW_SCRIPTS))

@@ -22,13 +22,13 @@ eco-setup: $(ECO_SETUP_DB)
 final: $(FINAL)
 gds: $(GDS)
 
-$(CTS_DB): $(PLACED) $(call src,flow/cts.tcl flow/stage_report.tcl flow/clock_branches.tcl) $(FLOW_COMMON)
+$(CTS_DB): $(PLACED) $(call src,flow/cts.tcl flow/stage_report.tcl flow/clock_branches.tcl $(HOOKS_7_cts)) $(FLOW_COMMON)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/7_cts.log
 
-$(GLOBAL_ROUTED): $(CTS_DB) $(call src,flow/route_global.tcl flow/stage_report.tcl flow/clock_branches.tcl flow/clock_balance.tcl) $(FLOW_COMMON)
+$(GLOBAL_ROUTED): $(CTS_DB) $(call src,flow/route_global.tcl flow/stage_report.tcl flow/clock_branches.tcl flow/clock_balance.tcl $(HOOKS_8_route_global)) $(FLOW_COMMON)
 	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(LOGS)/8_route_global.log
 
-$(ROUTED): $(GLOBAL_ROUTED) $(call src,flow/route_detail.tcl) $(FLOW_COMMON)
+$(ROUTED): $(GLOBAL_ROUTED) $(call src,flow/route_detail.tcl $(HOOKS_9_route_detail)) $(FLOW_COMMON)
 	$(HEAVY_LOCK) $(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(LOGS)/9_route_detail.log
 
 # Run an ECO stage in up to five sessions. An attempt that stops on a pin without an access point (DRT-1231) names
@@ -43,17 +43,17 @@ define eco_attempts
 endef
 
 # Extract the routed database in a session of its own, then repair it in the next
-$(ECO_DB): $(ROUTED) $(call src,flow/extract.tcl flow/eco.tcl flow/route_eco.tcl flow/stage_report.tcl) $(FLOW_COMMON)
+$(ECO_DB): $(ROUTED) $(call src,flow/extract.tcl flow/eco.tcl flow/route_eco.tcl flow/stage_report.tcl $(HOOKS_10_eco)) $(FLOW_COMMON)
 	STAGE=9_route_detail $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/10_eco_extract.log
 	$(call eco_attempts,eco,10_eco)
 
 # A second round of hold repair on the first round's extracted wires
-$(ECO_HOLD_DB): $(ECO_DB) $(call src,flow/eco_hold.tcl flow/route_eco.tcl flow/stage_report.tcl) $(FLOW_COMMON)
+$(ECO_HOLD_DB): $(ECO_DB) $(call src,flow/eco_hold.tcl flow/route_eco.tcl flow/stage_report.tcl $(HOOKS_11_eco_hold)) $(FLOW_COMMON)
 	$(call eco_attempts,eco_hold,11_eco_hold)
 
 # A setup ECO on the second round's database, for a build that names it in FINAL_INPUT (the four-pipe derivative)
 ECO_SETUP_DB := $(BUILD_DIR)/12_eco_setup.odb
-$(ECO_SETUP_DB): $(ECO_HOLD_DB) $(call src,flow/eco_setup.tcl flow/route_eco.tcl flow/stage_report.tcl) $(FLOW_COMMON)
+$(ECO_SETUP_DB): $(ECO_HOLD_DB) $(call src,flow/eco_setup.tcl flow/route_eco.tcl flow/stage_report.tcl $(HOOKS_12_eco_setup)) $(FLOW_COMMON)
 	$(call eco_attempts,eco_setup,12_eco_setup)
 
 LAST_ECO_DB := $(if $(FINAL_INPUT),$(BUILD_DIR)/$(FINAL_INPUT).odb,$(ECO_HOLD_DB))

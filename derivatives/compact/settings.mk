@@ -6,6 +6,7 @@ BUILD_DIR := build/compact
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('derivatives/pipes4/design.json'))['files']))")
 FLOW_SETTINGS := derivatives/compact/settings.tcl
 FLOW_SCRIPTS := derivatives/compact/pins.tcl
+HOOKS_7_cts := derivatives/compact/macro_clocks.tcl
 # The final stage reads the setup ECO, a third ECO round after the two of release 1.0 (flow/eco_setup.tcl)
 FINAL_INPUT := 12_eco_setup
 

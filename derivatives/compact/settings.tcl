@@ -18,3 +18,8 @@ set macro_clock_group macro
 set macro_clock_pin_buffer BUFx12_ASAP7_75t_L
 set macro_clock_reference captures
 set own_port_paths 1
+
+# SRAM clock chains: no delay buffers in the tile macros' chains, and the other chains' delay buffers spread along
+# their paths from the root (derivatives/compact/macro_clocks.tcl)
+set macro_clock_unpadded {u_cdf_tile_hi_u_ram u_cdf_tile_lo_u_ram}
+set flow_hooks(cts_macro_clocks) derivatives/compact/macro_clocks.tcl
