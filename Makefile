@@ -10,7 +10,7 @@ LOGS := $(BUILD_DIR)/logs
 PLACED := $(BUILD_DIR)/6_place_detail.odb
 
 .PHONY: synth floorplan power place-global resize place timing clock-report congestion ci-flow check-layout early picture ci \
-	ci-function ci-function-eco1 ci-layout ci-function-pipes4 ci-layout-pipes4 ci-layout-compact layout-picture clean-flow
+	ci-function ci-function-eco1 ci-layout ci-function-pipes4 ci-layout-pipes4 ci-layout-compact layout-picture region-map clean-flow
 
 # Flow stages, each with its checkpoint
 synth: $(BUILD_DIR)/1_synth.v
@@ -75,6 +75,15 @@ early: $(BUILD_DIR)/4_place_global.odb
 picture: $(PLACED) $(call src,scripts/picture.tcl scripts/picture.py)
 	STAGE=6_place_detail $(OPENROAD) scripts/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	$${PYTHON_EXE:-python3} scripts/picture.py $(BUILD_DIR)/6_place_detail.boxes.tsv runs/$(PICTURE_PREFIX)placement.png $(PICTURE_ARGS)
+
+# Placement density and routing usage in bins of the core and its west region, from the global-route guides or the
+# detailed wires of a stage, with the picture in runs/
+REGION_STAGE ?= 8_route_global
+region-map: $(call src,scripts/region_usage.tcl scripts/region_map.py)
+	@mkdir -p $(BUILD_DIR)/checks
+	DB=$(BUILD_DIR)/$(REGION_STAGE).odb OUT=$(BUILD_DIR)/checks/region_$(REGION_STAGE) $(OPENROAD) scripts/region_usage.tcl \
+	  2>&1 | tee $(LOGS)/region_$(REGION_STAGE).log
+	$(PYTHON) scripts/region_map.py $(BUILD_DIR)/checks/region_$(REGION_STAGE).tsv runs/$(PICTURE_PREFIX)congestion.png
 
 # Picture of the routed design, from the GDS
 layout-picture: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(call src,scripts/layout_picture.py)
