@@ -10,7 +10,7 @@ LOGS := $(BUILD_DIR)/logs
 PLACED := $(BUILD_DIR)/6_place_detail.odb
 
 .PHONY: synth floorplan power place-global resize place timing clock-report congestion ci-flow check-layout early picture ci \
-	ci-function ci-function-eco1 ci-layout ci-function-pipes4 ci-layout-pipes4 ci-layout-compact layout-picture region-map clean-flow
+	ci-function ci-function-eco1 ci-layout ci-function-pipes4 ci-layout-pipes4 ci-layout-compact layout-picture region-map hold-classes clean-flow
 
 # Flow stages, each with its checkpoint
 synth: $(BUILD_DIR)/1_synth.v
@@ -84,6 +84,15 @@ region-map: $(call src,scripts/region_usage.tcl scripts/region_map.py)
 	DB=$(BUILD_DIR)/$(REGION_STAGE).odb OUT=$(BUILD_DIR)/checks/region_$(REGION_STAGE) $(OPENROAD) scripts/region_usage.tcl \
 	  2>&1 | tee $(LOGS)/region_$(REGION_STAGE).log
 	$(PYTHON) scripts/region_map.py $(BUILD_DIR)/checks/region_$(REGION_STAGE).tsv runs/$(PICTURE_PREFIX)congestion.png
+
+# Hold buffers and hold endpoints by class (SRAM inputs, scan inputs, scan enables, ports, flop data) at one stage,
+# on the placement or global-route estimate before detailed routing and on the stage's SPEF after it
+HOLD_STAGE ?= 7_cts
+hold-classes: $(call src,scripts/hold_classes.tcl)
+	@mkdir -p $(BUILD_DIR)/checks
+	DB=$(BUILD_DIR)/$(HOLD_STAGE).odb STAGE=$(HOLD_STAGE) OUT=$(BUILD_DIR)/checks/hold_classes_$(HOLD_STAGE).tsv \
+	  SPEF=$(if $(filter 7_cts 8_route_global,$(HOLD_STAGE)),,$(BUILD_DIR)/$(HOLD_STAGE).spef) \
+	  $(OPENROAD) scripts/hold_classes.tcl 2>&1 | tee $(LOGS)/hold_classes_$(HOLD_STAGE).log
 
 # Picture of the routed design, from the GDS
 layout-picture: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(call src,scripts/layout_picture.py)
