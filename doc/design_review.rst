@@ -302,3 +302,63 @@ hand-off views.
      - ``rebuilt`` of the derivative's committed views (``views_pipes4/``) in its sign-off (r23, r24, and the
        release run r25); the
        integration notes' view table and their section on release 2.0
+
+Four pipes in the outline of release 1.1
+----------------------------------------
+
+Release 2.1 was checked in the same way, on its pins, its release run, the global-route clock estimate and its
+outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - The flow of release 1.0 places the pins near their logic (``place_pins`` between two global placements), and
+       in release 2.0 it moved pins by up to 63.1 um and reordered bus bits. With the fourth pipe and the 64-lane
+       accumulator the 259 cost pins would move again, and the die-area goal passes wherever the pins are, so 2.1
+       could sign off without being pin-compatible with 1.1. The supply pins on M9 would move if a fix for IR drop
+       added M9 metal.
+     - High
+     - Fixed. Release 2.1 places every signal pin from the committed abstract of release 1.1 and runs no
+       ``place_pins``. Its configuration keeps pins, pin order and outline against 1.1's final database in a
+       ``[frozen]`` table. Grid changes stay below M9.
+     - ``frozen`` in the whole sign-off run of 2.1's first full pass (r26), seen to fail once with one pin moved on a
+       copy of the database (r26); the pin table of 2.1 against 1.1 in the integration notes
+   * - C2
+     - After release 2.1, a ``make signoff`` of 1.0, ECO 1 and 2.1 no longer rebuilds 2.0, while all four in one
+       run need 7.3 to 8.8 hours of locked time at r25's stage times, more than a working session.
+     - Medium
+     - Fixed in part. ``make signoff`` is to build 1.0, ECO 1 and 2.1, and release 2.0 is rebuilt and signed off by
+       ``make signoff-pipes4`` from a clean clone of the 2.1 release commit in a session of its own. One run of all
+       four cannot fit a session on this machine, so none is planned.
+     - The release run of 2.1 and the rebuild of 2.0 at the same commit, both still to run. In 2.1's first full
+       pass (r26), 1.0 and 2.0 rebuilt byte-identical through global routing
+   * - C3
+     - The planned fix for the global-route clock estimate (resistance and capacitance of the clock nets' own)
+       cannot work, because ``estimate_parasitics -global_routing`` applies one value per layer to every net, and the
+       cause lies in route length (global routes 1.2 to 1.4 times the detailed wires), not in the layer values. The
+       release run's length rested on it, and the plan overstated the restarts' share of 2.0's ECO time (56 of 137
+       minutes in r25).
+     - Medium
+     - Fixed. The clock estimate is an investigation with its own run record and no promised gain. The release run
+       is budgeted from r25's stage times, at about 4.7 hours.
+     - The run record *Clock estimate at global routing* (r27): no estimate came within 5 ps of the extraction in
+       every clock group (stock estimate 16 to 38 ps late on 2.1, clock nets with layer values of their own -9.5 to
+       +5.1 ps), so none was adopted; it also finds that the platform's M4 and M5 values overstate the trunk nets'
+       capacitance by 1.4 to 1.6 times, so the cause is both route length and layer values. The release run record
+       of 2.1 is still to run
+   * - C4
+     - The requirements fix the outline at 56% starting utilization. The core of release 1.1 at 56% holds 6,884 um2
+       of cells, 852 um2 (12%) less than the four-pipe scan netlist's 7,736 um2, so 2.1 starts at 58.4%, and the plan
+       did not say that this departs from the rule.
+     - Medium
+     - Fixed. The specification and the README state that 2.1 departs from the 56% rule on purpose, because its
+       outline is set by compatibility with 1.1, and give both utilizations. The die-area goal holds the outline.
+     - The specification (Release 2.1, Utilization); the placed and routed utilization in the first full pass
+       record (r26)

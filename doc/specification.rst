@@ -1092,6 +1092,74 @@ to that of r22 (1.0, ECO 1) or r24 (the derivative), and every sign-off figure e
 three ECO stages held the lock for 137 minutes with four restarts on pins without an access point, as in r24, which
 is what makes the release run as long as it is.
 
+Release 2.1: four pipes in the outline of release 1.1
+-----------------------------------------------------
+
+Release 2.0 reaches one full query every four cycles, but in a die 5% larger than release 1.1 and with its pins
+moved, so an encoder core floorplanned around release 1.1 must change its floorplan and its routing to the block to
+take it. Release 2.1 is the four-pipe design of release 2.0 in exactly the die and pin positions of release 1.1, so
+that a core swaps 1.1 for 2.1 by changing the cell name and the views. Releases 1.0, 1.1 and 2.0 stay as released and
+buildable.
+
+Design
+~~~~~~
+
+The RTL, the design file and the bench are those of release 2.0 (``make pipes4-rtl``, frozen at 261fd26): the same
+top module and ports, the ID register 0x5245_0004, a query interval of 4 cycles, a latency of 12 cycles and three
+credits (Four-pipe derivative, Query pipeline and credits). The bench, mutants and coverage of this RTL run on
+release 2.0's configuration.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is that of release 1.1, 152.334 by 241.920 um (36,852.6 um2), with the core of 148.014 by 237.600 um in
+2.16 um margins, the macros where release 1.1 has them (both CDF columns flush with the south edge, the context
+macro in the north-west corner, a north band of 43.92 um) and the supply grid of release 1.1 on M8 and M9. The locked
+limits hold the die as a ``die_area_um2`` goal of 36,852 to 36,853 um2.
+
+``derivatives/compact/pins.tcl`` places each of the 797 signal pins at the position, layer and size that the
+committed abstract of release 1.1 (``views_eco1/rate_estimator.lef``) gives it, fixed, at the floorplan, and the
+flow then runs no ``place_pins``. It stops on a port without a pin in the abstract, a pin without a port, or a pin
+that is not one rectangle. The sign-off configuration keeps the pins, their order and the outline against the final
+database of release 1.1 (``build/eco1/final.odb``, built by ``make eco1``) in its ``[frozen]`` table. The supply
+pins are the M9 straps of release 1.1's grid, so any local strengthening of the grid stays below M9.
+
+Utilization
+~~~~~~~~~~~
+
+The outline rule of release 1.0 sizes the core for 56% utilization at the floorplan. The four-pipe scan netlist has
+7,736 um2 of cells and the macros 12,810 um2, which fill the 35,168 um2 core of release 1.1 to 58.4%. The core would
+meet 56% only with 6,884 um2 of cells, 852 um2 (12%) less than the four-pipe netlist. Release 2.1 therefore departs
+from the 56% rule on purpose, because its outline is set by compatibility with release 1.1 and not by its own cell
+area. The flow's layout check allows 52% to 75% at every stage.
+
+Floorplan
+~~~~~~~~~
+
+The arrangement is that of release 2.0 in 3.456 um less width and 6.480 um less height: pipe 3 beside
+``cdf_query1`` upper at the south edge, pipe 0 beside ``cdf_query0`` lower at the top of the query column, and the
+accumulator, placed from its 64-lane input buses, in the west region between the cost pins and the pipes
+(``runs/compact-placement.png``). The west region holds the accumulator and the four pipes and is the congested
+area, so it was judged at global placement and global routing before any detailed route (run record *Release 2.1:
+first full pass*).
+
+Build
+~~~~~
+
+``make compact`` builds release 2.1 in ``build/compact``: ``make compact-STAGE`` runs the shared flow's stage with
+``VARIANT=compact``, which reads ``derivatives/compact/settings.mk`` and the flow settings
+``derivatives/compact/settings.tcl``. These keep the core of release 1.1, name the pin script, switch on the closure
+settings of release 2.0 (trunk flops moved to leaves, one SRAM clock chain to each macro with a BUFx12 at its pin
+leading the macro's capturing flops, an own driver chain for every output, and the setup ECO stage) and list the
+scripts that the shared stages source at their hook points (``flow_hook`` in ``flow/open.tcl``, ``HOOKS_STAGE`` in
+make). No release sets a hook or the pin script, so 1.0, 1.1 and 2.0 build as before.
+
+The hand-off views carry the cell name ``rate_estimator_pipes4_compact``: releases 2.0 and 2.1 have different
+outlines, and a top-level library may hold both. ``derivatives/pipes4/views.py`` renames the views as for release
+2.0, and ``make compact-views-commit`` copies the abstract and timing models into ``views_compact/``.
+``make signoff-compact`` builds release 2.1 and the final database of release 1.1, signs 2.1 off whole with
+``signoff/rate_estimator_pipes4_compact.toml`` and runs the own checks.
+
 Sizes and margins
 -----------------
 
