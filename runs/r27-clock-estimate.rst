@@ -30,7 +30,8 @@ setup TNS of -30 ps against -314 ps. The script gives that difference back to th
 estimate read through SPEF matched the direct estimate within 0.2 ps at every sink and within 0.8 ps of TNS.
 
 All figures are from 2026-12-22 between 16:50 and 19:35 UTC, on databases of the first full pass of release 2.1
-(clone at 25a0275, four threads in every session):
+(clone at 25a0275, four threads in every session). That attempt was cut off before its sign-off and its databases
+were not kept (run record *Release 2.1: first full pass*); the scripts and this record are what remain:
 
 * Release 1.0: ``8_route_global`` (byte-identical to that of a reference build at 3737c95),
   ``9_route_detail`` and the ``9_route_detail.spef`` that the ECO stage extracted from it. Both databases hold the
