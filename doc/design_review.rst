@@ -328,8 +328,9 @@ outline.
      - Fixed. Release 2.1 places every signal pin from the committed abstract of release 1.1 and runs no
        ``place_pins``. Its configuration keeps pins, pin order and outline against 1.1's final database in a
        ``[frozen]`` table. Grid changes stay below M9.
-     - ``frozen`` in the whole sign-off run of 2.1's first full pass (r26), seen to fail once with one pin moved on a
-       copy of the database (r26); the pin table of 2.1 against 1.1 in the integration notes
+     - ``frozen`` passed (pins, pin order, outline: 0 changes) in the whole sign-off run of 2.1's first full pass
+       (r26), and failed on a copy of its final database with ``axil_araddr[2]`` moved 0.096 um (r26); the pin
+       comparison of 2.1's abstract against 1.1's in the integration notes (43 ports, largest move 0.000 um)
    * - C2
      - After release 2.1, a ``make signoff`` of 1.0, ECO 1 and 2.1 no longer rebuilds 2.0, while all four in one
        run need 7.3 to 8.8 hours of locked time at r25's stage times, more than a working session.
@@ -338,7 +339,8 @@ outline.
        ``make signoff-pipes4`` from a clean clone of the 2.1 release commit in a session of its own. One run of all
        four cannot fit a session on this machine, so none is planned.
      - The release run of 2.1 and the rebuild of 2.0 at the same commit, both still to run. In 2.1's first full
-       pass (r26), 1.0 and 2.0 rebuilt byte-identical through global routing
+       pass (r26), 1.0 and 2.0 rebuilt byte-identical through global routing on two machines; that pass's build
+       took 4 h 17 min for 1.0, ECO 1 and 2.1 with 2.1's whole sign-off
    * - C3
      - The planned fix for the global-route clock estimate (resistance and capacitance of the clock nets' own)
        cannot work, because ``estimate_parasitics -global_routing`` applies one value per layer to every net, and the
@@ -360,5 +362,5 @@ outline.
      - Medium
      - Fixed. The specification and the README state that 2.1 departs from the 56% rule on purpose, because its
        outline is set by compatibility with 1.1, and give both utilizations. The die-area goal holds the outline.
-     - The specification (Release 2.1, Utilization); the placed and routed utilization in the first full pass
-       record (r26)
+     - The specification (Release 2.1, Utilization); in the first full pass (r26) 59% placed, 60.6% after global
+       routing and 60.3% routed, inside the own layout check's bounds of 52% to 75% on the final database

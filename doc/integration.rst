@@ -13,7 +13,8 @@ top. Release 2.0 is the four-pipe derivative of release 1.1, a block of its own 
 outline and the cell name ``rate_estimator_pipes4``. Integrate release 1.1 where one query every five cycles
 suffices and release 2.0 where one every four is needed. The sections after the next hold for releases 1.0 and 1.1,
 whose pins, outline, placement, clock tree and port budgets are the same, unless they name one. The next section
-gives what differs in release 2.0.
+gives what differs in release 2.0. Release 2.1, in work and not signed off, is the four-pipe design of release 2.0
+in the outline and pins of release 1.1 (section *Release 2.1 (in work)*).
 
 Figures from a run name it. r18 is the run of the run record *The closure run*, and the figures that its record does
 not list were measured on its final database and its views. r21 is the ECO 1 run of the run record *ECO 1 on the
@@ -343,6 +344,45 @@ so are the clocks, resets, test access and port budgets. To swap release 1.1 for
   every one of the 444 outputs that the block drives from a register (r24, ``make pipes4-check-model-arrival``), the
   ten ready and valid outputs within 4.7 to 11.1 ps. Time hold at the top with the FF model of release 2.0 and keep
   at least 12 ps of hold margin on the paths that start at the block's outputs, as for release 1.1.
+
+Release 2.1 (in work)
+---------------------
+
+Release 2.1 is the four-pipe design of release 2.0 in exactly the die and pin positions of release 1.1
+(specification, Release 2.1), so that a top built around release 1.1 takes it by changing the cell name and the
+views, not its floorplan or its routing to the block. It is not signed off: the figures here come from its first full
+pass r26 (run record *Release 2.1: first full pass*), and the views in ``views_compact/`` are those of that pass.
+
+* The cell. Every view names the block ``rate_estimator_pipes4_compact``: the GDS top cell, the LEF macro, the Liberty
+  cell and the libraries ``rate_estimator_pipes4_compact_ss`` and ``rate_estimator_pipes4_compact_ff``, the netlist
+  module, the SPEF design and the SDC's ``current_design``. Use the views of ``views_compact/`` and
+  ``build/compact/views`` from ``make compact``.
+* The outline and pins are those of release 1.1: 152.334 by 241.920 um, every signal pin at the position, layer and
+  size of ``views_eco1/rate_estimator.lef``. ``scripts/pin_compare.py views_eco1/rate_estimator.lef
+  views_compact/rate_estimator_pipes4_compact.lef`` gives the
+  same outline, 797 signal pins in both, and a largest move of 0.000 um for each of the 43 ports and buses. The
+  sign-off configuration keeps the pins, their order and the outline against 1.1's final database (``frozen``,
+  passed in r26). The supply pins are the M9 straps of release
+  1.1's grid.
+* The ports, register map, ID (0x5245_0004), interval (4 cycles), latency (12 cycles), clocks, resets, test access
+  and port budgets are those of release 2.0.
+* Power and supplies. On the workload run at TT the block draws 80.2 mW (r26; release 2.0: 80.6 mW). The grid and
+  its M9 supply pins are those of release 1.1, and sign-off assumes 1.1's bump array, 20 bumps a rail with a 16 um pad each:
+
+  ====  =================================  ==========================================
+  Rail  Bump columns, x (um)               Bump rows, y (um)
+  ====  =================================  ==========================================
+  VDD   13.22, 56.42, 99.62, 142.82        15.66, 62.46, 109.26, 156.06, 202.86
+  VSS   7.82, 51.02, 94.22, 137.42         39.06, 85.86, 132.66, 179.46, 226.26
+  ====  =================================  ==========================================
+
+  At that power the static drop inside the block was 1.84% on VDD, worst at the context macro in the north-west
+  corner, and 1.64% on VSS (r26), against 3% on each rail. The bumps are an assumption and the macro power includes an
+  assumed share, so both drops are estimates.
+* Hold at the top. The timing models are written as those of releases 1.1 and 2.0. At FF the model lies 4.1 to 11.8
+  ps after the earliest arrival at each of the 444 outputs that the block drives from a register (r26), the most at
+  ``cost_valid``. Keep at least 12 ps of hold margin on the paths that start at the block's outputs, as for 1.1 and
+  2.0.
 
 Placement
 ---------

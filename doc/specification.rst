@@ -1131,7 +1131,10 @@ The outline rule of release 1.0 sizes the core for 56% utilization at the floorp
 7,736 um2 of cells and the macros 12,810 um2, which fill the 35,168 um2 core of release 1.1 to 58.4%. The core would
 meet 56% only with 6,884 um2 of cells, 852 um2 (12%) less than the four-pipe netlist. Release 2.1 therefore departs
 from the 56% rule on purpose, because its outline is set by compatibility with release 1.1 and not by its own cell
-area. The flow's layout check allows 52% to 75% at every stage.
+area. The flow's layout check allows 52% to 75% at every stage. In the first full pass (r26) the placed design filled
+59% of the core and the design after global routing 60.6%. The routed final database holds 63,235 cells with 8,387
+um2 of cell area: 60.6% by the flow's final report (release 1.1's final database in the same pass: 58.2%, 7,542 um2)
+and 60.3% by the own layout check.
 
 Floorplan
 ~~~~~~~~~

@@ -253,3 +253,25 @@ A routed run gives the final stage's timing instead, with extracted parasitics a
      - 0 router, 0 judged deck markers
      - 8,509 (1.1: 7,542)
      - 64,280 (1.1: 57,117, 1.0: 57,115)
+   * - r26-compact-first-pass
+     - 546f3d8 (pass), views and record committed after it
+     - release 2.1's first full pass from a clean checkout to GDS, views, its whole sign-off and own checks:
+       SIGNOFF OPEN with 30 checks passed, open rebuilt and record (both pending), every own check passed
+     - +19.6
+     - 0
+     - +9.9
+     - 0
+     - 0 router, 0 judged deck markers
+     - 8,387
+     - 63,235 (51,823 logic)
+   * - r27-clock-estimate
+     - 7dec670 (script and record), on databases built at 25a0275 and 3737c95
+     - the global-route clock estimate against the extraction, sink by sink on 1.0 and 2.1: stock estimate 16 to 38
+       ps late on 2.1 (1.0: 18 to 61 ps), no candidate within 5 ps in every clock group, none adopted
+     - not judged
+     - not judged
+     - not judged
+     - 0 (global routing)
+     - not run
+     - not judged
+     - not judged
