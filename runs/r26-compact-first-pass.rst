@@ -360,8 +360,11 @@ Not run
 
 * Release runs: the whole ``make signoff`` of 1.0, ECO 1 and 2.1 and the rebuild of 2.0 at the release commit of
   2.1 (design review C2) are for the closure of 2.1.
-* ``record`` and ``rebuilt`` are open in this pass (``signoff/pending``). ``views_compact/`` is committed after the pass
-  from its ``build/compact/views``; no whole run has compared them yet.
+* ``record`` and ``rebuilt`` are open in this pass. ``views_compact/`` was committed after the pass from its
+  ``build/compact/views``, and ``signoff run ... --only rebuilt`` in the pass's clone with those views copied in
+  (02:17 UTC, own ``--out``) found the committed abstract and models equal to the built ones and only the pending row
+  left with nothing under it, so the ``rebuilt`` row was taken out of ``signoff/pending``. No whole run has compared
+  them yet; ``record`` stays pending until the closure run.
 * Hold buffers: the SRAM hold allowance of 20 ps ran through the clock tree and global routing only, outside the pass;
   its extracted SRAM hold after detailed routing was not run, so the allowance is not changed. Ordering each scan
   chain by leaf net was not built. The endpoint classes of 2.0's ECO rounds were not measured.
