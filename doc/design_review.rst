@@ -169,7 +169,7 @@ only the faults that were shown.
      - Fixed. The copy engine signals the edge at which the tile-start copy starts, and the commit unit samples
        ADAPT_DISABLE there, as the interface states.
      - ``+test=cfg_reset``, with ADAPT_DISABLE written 1 and 0 while a tile start waits for its load, a
-       ``cfg_rst_n`` in that wait, and a restart waiting behind seven-update commits, each checked through the save
+       ``cfg_rst_n`` in that wait, and a restart waiting behind six-update commits, each checked through the save
    * - R19
      - ``rst_n`` is sampled low at edge 0 while ``query_ready`` is high and ``query_valid`` is held. The ready
        register was loaded at edge 2, before its leaf of the reset went low, so the query transfers at edge 3. That

@@ -7,9 +7,10 @@ decisions, and the superblock and tile commands, on the commit link. A context D
 symbol distributions (CDFs) on the DMA port, also on ``clk``. Software reaches a few control and status registers
 through an AXI4-Lite slave on the configuration clock ``cfg_clk``.
 
-Costs and CDFs are bit-exact with the AV1 reference encoder (libaom). The row map of the CDF copies is given in the
-Row map section of the *Rate estimator specification*, and the clock window, reset recovery, tile sequence and port
-budgets are given in the *Rate estimator integration notes*.
+Symbol costs, before their rounding to 1/64 bit, and CDF updates are bit-exact with libaom's ``av1_cost_symbol`` and
+``update_cdf``. The row map of the CDF copies is given in the Row map section of the *Rate estimator specification*,
+and the clock window, reset recovery, tile sequence and port budgets are given in the *Rate estimator integration
+notes*.
 
 Ports
 -----
@@ -396,6 +397,10 @@ Contexts). The fields depend on the frame edge flags.
 R(x) clamps x as a symbol cost does. In AV1 both flags are always set for an 8x8 node. If a query clears one anyway,
 the same formulas apply to the row's stored entries.
 
+At a frame edge the fields follow this table on the query copies, so S = 0 gives P[SPLIT] = 832. libaom's encoder
+gathers these probabilities from the frame's starting CDFs and leaves SPLIT at ``av1_cost_symbol(0)`` when S = 0, so
+its edge costs can differ.
+
 Packing
 ~~~~~~~
 
@@ -422,7 +427,7 @@ ordered with the commits.
 ========  ==================  ====================================================================
 Opcode    Beat                Effect
 ========  ==================  ====================================================================
-0         Block commit        Adapts up to seven rows and writes the luma mode context
+0         Block commit        Adapts up to six rows and writes the luma mode context
 1         Partition commit    Adapts the node's partition row and writes the partition context
 2         Superblock end      Refreshes the query copies and moves to the next superblock
 3         Tile start          Starts a tile from the tile-start copy
@@ -606,9 +611,10 @@ rows 0 to 127 in order. Entry i of a row occupies bits 15i + 14 to 15i, the adap
 A beat with ``dma_in_first`` set always starts a new load at beat 0. A load in progress is then abandoned, and the
 tile-start copy holds no complete load until beat 255 of the new one. The block ignores the counter bits and bits
 255:246 of loaded rows. Outside a load (after a reset, after beat 255 or after a save), beats without
-``dma_in_first`` are accepted and discarded.
-``dma_in_ready`` is low during a reset, inside a tile (from the tile start until the last save beat of the tile end
-has been transferred) and during a tile-start copy.
+``dma_in_first`` are accepted and discarded. ``dma_in_ready`` is low during a reset and from the start of a
+tile-start copy until the last save beat of the tile end has been transferred. ``dma_in_ready`` also falls up to two
+edges before a tile-start copy begins. If a beat with ``dma_in_first`` restarts the load in that time, the tile
+start waits for the new load, and ``dma_in_ready`` is low for at most two edges.
 
 The save follows every tile end. Its beat 0 carries ``dma_out_first``. Every saved row has its counter and bits
 255:246 at 0. Entries beyond a row's N, and the unused rows, come back as they were loaded.
@@ -650,7 +656,9 @@ that the table does not list read as 0 and ignore writes.
      - RO
      - core
      - Bit 0 IN_TILE, bit 1 TILE_COPY_LOADED (a complete load not yet used by a tile end), bit 2 LOAD_ACTIVE,
-       bit 3 SAVE_ACTIVE, bit 4 REFRESH_ACTIVE (a superblock or tile-start copy is running)
+       bit 3 SAVE_ACTIVE, bit 4 REFRESH_ACTIVE (a superblock or tile-start copy is running). IN_TILE rises when a
+       tile-start copy ends and falls at the edge that accepts a tile end. TILE_COPY_LOADED is set by beat 255 of a
+       load and cleared at that edge, or when a new load begins
    * - 0x010
      - DROPPED
      - RO
@@ -696,15 +704,19 @@ three. A result's credit returns when its last beat enters the cost port registe
 transferred.
 
 A superblock end holds off commits and queries while it refreshes the query copies. In sustained traffic this takes
-at most 70 cycles, counted from the edge that accepts the superblock end to the first edge at which a commit or query
-can be accepted again. Updates still queued at the superblock end add their own time. Once it starts, a tile-start
-or tile-end copy holds off commits for 68 cycles. A save sends four beats every five cycles, about 320 cycles for
-its 256 beats with ``dma_out_ready`` high.
+at most 70 cycles, counted from the edge that accepts the superblock end to the first edge at which a commit or
+query can be accepted again. Updates still queued at the superblock end add their own time. Once it starts, a
+tile-start or tile-end copy holds off commits for 68 cycles. A tile start with no earlier updates or reads to wait
+for holds off commits for at most 71 cycles after the later of its acceptance and the load's last beat. A save sends
+four beats every five cycles, about 320 cycles for its 256 beats with ``dma_out_ready`` high.
 
 ``commit_ready`` is low while the update queue, which holds four commits, has no room for another, and from the
-acceptance of a command until the command's copies are finished. ``query_ready`` falls at the edge after a
-superblock end, tile start or tile end is accepted, and a query accepted at either of these two edges waits until the
-copies are finished.
+acceptance of a command until the command's copies are finished. A commit holds its place in the queue from its
+acceptance until its last update has started, so from an idle block at least four commits are accepted back to back.
+A superblock end or tile end outside a tile is discarded, and ``commit_ready`` is low only at the edge after it.
+``query_ready`` falls at the edge after a superblock end, tile start or tile end is accepted, and a query accepted
+at either of these two edges waits until the copies are finished. When the copies end, ``commit_ready`` rises first,
+and ``query_ready`` one edge later if the credits allow.
 
 Resets
 ------
@@ -717,7 +729,9 @@ work normally.
 * Every ready and valid output of the domain falls at edge 2, because each comes from a register that closes one
   edge before the rest of its unit is reset. Its next value is ANDed with the reset pipeline's stage before the
   leaves. No port of the domain transfers anything at edges 3 to n + 3.
-* The first transfer after the reset can take place at edge n + 4.
+* The first transfer after the reset can take place at edge n + 4. From edge n + 4 each AXI4-Lite ready is high
+  while its channel holds no request, and after a core reset ``commit_ready`` and ``dma_in_ready`` are high at edge
+  n + 4.
 * A transfer at edge 1 or 2 can still take place and is lost with the rest of the domain's state.
 
 Release 1.1 closes the ports in this way. Release 1.0 closed them at the same edges with an AND of each unit's
@@ -735,8 +749,7 @@ registers are reset, so that a ``cfg_clk`` edge falls inside even a reset of one
 STATUS.CORE_RESET and the SLVERR of core register accesses follow this window.
 
 A configuration reset (``cfg_rst_n``) alone returns the registers and the AXI4-Lite slave to their reset state. The
-core keeps working and takes the new CONTROL value at the next tile start. While the reset is applied,
-``axil_awready``, ``axil_wready`` and ``axil_arready`` are low.
+core keeps working and takes the new CONTROL value at the next tile start.
 
 Where requests meet
 -------------------

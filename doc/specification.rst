@@ -2,11 +2,12 @@ Rate estimator specification
 ============================
 
 The rate estimator serves AV1 mode decision in one encoder core. For every candidate block it returns the rate of
-each partition type and each intra mode from the symbol distributions (CDFs) of the current tile, and it adapts those
-distributions as mode decision commits its choices. The transcoder has eight encoder cores with one estimator each,
-sized for 4K at 120 frames per second, which is about 245,000 superblocks of 64x64 pixels a second. The block is
-hardened as one flat ASAP7 macro, ``rate_estimator``, at 1.0 GHz, with about 57,000 placed cells and nine SRAM
-macros. Its costs and CDFs are bit-exact with the AV1 reference encoder.
+each partition type and each intra mode from the symbol distributions (CDFs) of the current tile, and it adapts
+those distributions as mode decision commits its choices. The transcoder has eight encoder cores with one estimator
+each, sized for 4K at 120 frames per second, which is about 245,000 superblocks of 64x64 pixels a second. The block
+is hardened as one flat ASAP7 macro, ``rate_estimator``, at 1.0 GHz, with about 57,000 placed cells and nine SRAM
+macros. Symbol costs, before their rounding to 1/64 bit, and CDF updates are bit-exact with libaom's
+``av1_cost_symbol`` and ``update_cdf``.
 
 The *Rate estimator interface* gives every port, field, command, register and ordering rule. This document describes
 the design behind them, and derives its main sizes and margins.
@@ -208,7 +209,7 @@ CDF adaptation
 ~~~~~~~~~~~~~~
 
 ``commit_unit`` queues each commit as one entry of its raw fields, up to four commits, and expands the head entry
-into its updates, up to seven, in the order that the interface gives. ``cdf_update`` takes each update through four
+into its updates, up to six, in the order that the interface gives. ``cdf_update`` takes each update through four
 stages:
 
 #. U0 holds the update, reads its working row and derives the entry masks from the symbol and the row's symbol
@@ -541,12 +542,12 @@ constants in the RTL rather than registers.
 Timing is closed on the routed database by two ECO stages on extracted wires. The first advances the clock of any
 flop that launches setup misses, where its input and its hold paths have time to spare and it lies within 40 um of
 the net above its leaf buffer, by hanging its clock pin on that net. It then repairs slew to 90% of the limit,
-upsizes any buffer still driving a pin above that, and repairs setup (10 ps margin) and hold (10 ps). The second
+upsizes any buffer still driving a pin above that, and repairs setup (15 ps margin) and hold (10 ps). The second
 repairs hold again to a 5 ps margin on the first round's extracted wires. Port registers are not advanced, because
 hung on the long upper nets of a tree their clock pins exceeded the clock slew limit (run record *ECO with clock
-advance on the r14 routed database*). With the branches balanced, the clock advance is left with residual skew inside
-one branch. In the run record *The closure run* it moved ``take_hi`` and ``take_entry`` of the update unit, which
-launch the adaptation loop's select from a leaf 75 ps after that of the entry flops they feed.
+advance on the r14 routed database*). With the branches balanced, the clock advance is left with residual skew
+inside one branch. In the run record *The closure run* it moved ``take_hi`` and ``take_entry`` of the update unit,
+which launch the adaptation loop's select from a leaf 75 ps after that of the entry flops they feed.
 
 Both ECO stages legalize only new and resized cells. They reroute the nets whose pins changed and the other signal
 nets on the cells that those nets reach, because a kept wire can leave a pin of a changed cell with no access point
@@ -590,7 +591,7 @@ The twelve runs are selected by plusargs.
    * - ``+test=backpressure``
      - Short and long ``cost_ready`` stalls at the full query rate
    * - ``+test=fences``
-     - Superblock ends right behind seven-update commits (A), among back-to-back queries and with a query at the same
+     - Superblock ends right behind six-update commits (A), among back-to-back queries and with a query at the same
        edge (B), a partition commit right after a superblock end (C), refreshes with no rows written (D), and
        superblock ends that find the fence already clear, with and without rows written, so that the copy starts at
        the acceptance (E)
@@ -608,7 +609,7 @@ The twelve runs are selected by plusargs.
      - Counters driven to 32, a save reloaded and continued, a tile restart, a narrower second tile, CORE_STATUS at
        each step, a tile start before its load, and an abandoned load
    * - ``+test=bypass``
-     - The same row in every cycle in each half, and seven-update commits back to back
+     - The same row in every cycle in each half, and six-update commits back to back
    * - ``+test=contexts``
      - Write-through at the same edge and one edge apart, partition contexts across superblocks, the left column at a
        new superblock row and at a tile start, malformed commits, unused fields out of range, and commits off their
@@ -621,11 +622,11 @@ their size's grid are sent in ``+test=contexts``. The random runs mix malformed 
 traffic. DROPPED, COMMITS, the contexts, the costs and the save are checked after them against the outcomes that the
 interface gives.
 
-``+test=cfg_reset`` covers R18 of the *Rate estimator design review*. ADAPT_DISABLE is written to 1, and for the next
-tile to 0, while a tile start waits for its load. A ``cfg_rst_n`` then clears it during such a wait, and finally a
-tile restart waits behind seven-update commits while it is written to 1. Each tile takes commits, a superblock end
-and queries and ends with its save. The save must equal the loaded rows with their counters cleared when
-ADAPT_DISABLE was set at the copy start, and must differ from them when it was clear.
+``+test=cfg_reset`` covers R18 of the *Rate estimator design review*. ADAPT_DISABLE is written to 1, and for the
+next tile to 0, while a tile start waits for its load. A ``cfg_rst_n`` then clears it during such a wait, and
+finally a tile restart waits behind six-update commits while it is written to 1. Each tile takes commits, a
+superblock end and queries and ends with its save. The save must equal the loaded rows with their counters cleared
+when ADAPT_DISABLE was set at the copy start, and must differ from them when it was clear.
 
 ``+test=core_reset`` and ``+test=cfg_reset`` cover R19. Each reset alone is applied with every valid of its domain
 held high through its start and both sinks ready. The core is reset five times inside a tile, at successive cycles
@@ -1234,16 +1235,16 @@ Tile copies, save and load                  0.35       5.6
 Left for queries and updates                4,010      4,005
 Full queries, three pipes                   802        801
 Full queries, four pipes                    1,002      1,001
-Worst update work                           3,754      3,754
-Margin left to the updates                  256        251
+Worst update work                           3,242      3,242
+Margin left to the updates                  768        763
 ==========================================  =========  ==========
 
-The worst update work of a superblock is 256 block commits (one per 4x4 block) of up to seven updates each, plus 85
-partition commits (1 + 4 + 16 + 64 nodes), which is 1,877 updates. At one update every two cycles, the rate within one
-half, that takes 3,754 cycles. Updates use only the working macros, so they run in parallel with the queries, but they
-stop with them for the refresh and the tile's copies. Before the tile time the margin is 4,011 - 3,754 = 257 cycles,
-which covers the tile time of any tile of three superblocks or more (712 / 3 = 237 cycles). In a tile of one or two
-superblocks the worst update work would not fit.
+The worst update work of a superblock is 256 block commits (one per 4x4 block) of up to six updates each, plus 85
+partition commits (1 + 4 + 16 + 64 nodes), which is 1,621 updates. A block commit never makes a chroma angle update
+and the CFL updates together, so its six are luma, luma angle, chroma, CFL sign, alpha U and alpha V. At one update
+every two cycles, the rate within one half, that takes 3,242 cycles. Updates use only the working macros, so they
+run in parallel with the queries, but they stop with them for the refresh and the tile's copies. Before the tile
+time the margin is 4,011 - 3,242 = 769 cycles, which covers the 712 cycles of a tile of one superblock.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
