@@ -715,8 +715,9 @@ acceptance of a command until the command's copies are finished. A commit holds 
 acceptance until its last update has started, so from an idle block at least four commits are accepted back to back.
 A superblock end or tile end outside a tile is discarded, and ``commit_ready`` is low only at the edge after it.
 ``query_ready`` falls at the edge after a superblock end, tile start or tile end is accepted, and a query accepted
-at either of these two edges waits until the copies are finished. When the copies end, ``commit_ready`` rises first,
-and ``query_ready`` one edge later if the credits allow.
+at either of these two edges waits until the copies are finished. When the copies end, ``commit_ready`` rises first.
+``query_ready`` rises one edge later, or four edges later (three in the four-pipe derivative) if a query waited for
+the copies, when the credits allow.
 
 Resets
 ------

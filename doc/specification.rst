@@ -577,8 +577,7 @@ bench places that edge 67 cycles before the first edge after the tile start at w
 a CONTROL write a few edges after the core does, so a write that completes within eight edges of the copy start
 cannot be ordered and fails the run.
 
-The twelve runs are selected by plusargs. The bench's comments and progress lines, which are locked, call the
-heaviest block commits seven-update commits; they make six updates.
+The twelve runs are selected by plusargs.
 
 .. list-table::
    :header-rows: 1
